@@ -15,7 +15,7 @@ REASONS = [
     (r"u_core\.u_ts_clock_mux\.",                 "ts clock multiplexer for shift mode, on the ts_clk root"),
     (r"u_core\.[a-z0-9_]+_gate_open",                "level 1 gate enable flip-flop, beside its gate"),
     (r"u_core\.(phase|tick|tx_phase)\b",          "elementary-period phase counter and tick, or the tx_clk phase"),
-    (r"core_tx_clk|scan_lockup_divider",          "tx_clk divider and its scan lockup latch, tx_clk runs in idle"),
+    (r"core_tx_clk",                              "tx_clk divider, tx_clk runs in idle"),
     (r"core_st_|u_core\.u_gate_status\.",         "status output registers and their gate, open on a change"),
     (r"u_core\.u_(core|ts)_reset_sync\.",         "reset synchronizer"),
     (r"u_core\.u_timebase\.u_pps_sync\.|u_core\.u_timebase\.pps", "1PPS synchronizer and edge detector"),

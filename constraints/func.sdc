@@ -93,8 +93,8 @@ set_output_delay -clock core_clk -max 0.0 $scan_outputs
 set_output_delay -clock core_clk -min 0.0 $scan_outputs
 
 # In use the scan outputs are unread: each carries the last register of its
-# chain, one of them the falling-edge tx_clk divider, and the tester reads
-# them only in shift mode, where shift.sdc times them against scan_clk
+# chain, and the tester reads them only in shift mode, where shift.sdc
+# times them against scan_clk
 set_false_path -to [get_ports {scan_out0 scan_out1}]
 
 # ---------------------------------------------------------------

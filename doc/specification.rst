@@ -434,7 +434,11 @@ The mbist constraints source the func constraints and set no case analysis on
 the BIST enable, a TAP register; their own text gives the reason. In shift, all scanned registers run on scan_clk and the
 asynchronous resets come from ``rst_n`` directly. The two chains are balanced
 to within one flop. TAP registers are not scanned, the ``tx_clk`` divider is
-last in its chain, and no chain ends on the first stage of a synchronizer.
+first in its chain, so that both scan outputs change on the rising edge, and no
+chain ends on the first stage of a synchronizer. The divider hands its bit
+through a buffer of its own to a rising-edge register half a period later, so
+no lockup latch follows it; chain 0 passes from the ts registers to the core
+registers through the lockup latch ``scan_lockup_ts``.
 
 5 Pads and pinout
 =================
@@ -531,7 +535,13 @@ Should the tracks be laid at 0.48 µm instead, a channel holds 458 tracks and
 
 The north half holds the logic and the other four macros. The elastic buffer
 is at the north-west, near the TS pads, with its pins facing south towards
-``ts_rx`` and ``t2mi_parse``. The index stands at the head of the spine. The
+``ts_rx`` and ``t2mi_parse``. The index stands on top of the east column, back
+to back with its top bank and flush with the column's west edge, its pins
+facing north towards ``fb_ctrl``; its capture registers stand in a strip along
+its read-data pins, as a bank's do. The head of the spine stays open: the macro
+blocks Metal1 to Metal4, so no vertical wire crosses it, and where it headed the
+spine (up to run release1) the traffic between the spine and the north half
+detoured through the gap beneath it. The
 two L1 macros are at the north-east, near ``l1_sig`` and ``tx_out``, which sits
 against the east pads. ``jtag_tap`` and ``mbist`` are at the foot of the spine
 near the south pads.
@@ -572,17 +582,19 @@ separately.
 
 The tree is built in the following order.
 
-#. The core_clk level 1 gates, ``u_cg_free`` among them, stand in a ring in
-   the gap between the bank columns' tops and the index macro, 40 µm west of
-   the index. Each gate's enable flip-flop stands beside it. Under the middle
-   of the index, every branch to the north half ran round the macro.
+#. The core_clk level 1 gates, ``u_cg_free`` among them, stand in a ring at the
+   core centre, at the head of the spine, from which every branch runs north
+   or south without a macro in its way. Each gate's enable flip-flop stands
+   beside it.
 #. A chain of 16x buffers, at most 350 µm apart, runs on the line from the
    clock pad to the ring and drives the gates. Each gate drives a 16x buffer
    beside it, from which its branch is built.
 #. The copies of each register-bank gate are dealt out by place. The
    registers of one enable are cut in halves along the longer side of their
    spread until each cluster holds 8 or fewer within 80 µm, and each cluster
-   gets a gate copy at its centre that drives it directly.
+   gets a gate copy at its centre that drives it directly. A ``jtag_tck`` gate
+   drives 4 at most, since its 1x output with 8 loads broke the 150 ps
+   clock-pin slew limit at typical.
 #. The tree builder makes the branches below the level 1 gates and the
    ``ts_clk`` and ``jtag_tck`` trees. A clock net over the fanout of 8, or a
    leaf wider than 250 µm, is split.
@@ -592,9 +604,28 @@ The tree is built in the following order.
 #. On the routed extraction, a clock ECO replaces the delay cell in front of
    the latest sinks by a buffer, where no sink below it would fall under the
    earliest.
+#. A second ECO on the routed extraction repairs hold under the shift
+   constraints, where the ts registers run on scan_clk and the paths between
+   them and the core registers cross the 2 ns between the two trees'
+   latencies.
 
 Clock nets are routed on Metal3 to Metal5. The figures of the tree as built
 are given in the run records.
+
+6.5 Parasitics in the flow
+--------------------------
+
+Every stage of the flow estimates and extracts wire parasitics as sign-off
+reads them: vias at the kit's resistances from its technology LEF (20 Ω a cut
+on Via1 to Via4, where the platform's estimate takes 2 Ω), and the capacitance
+of the kit's one extraction model scaled by 1.12 at the slow corner and 0.88 at
+the fast one, the capacitance units of sign-off's own extraction. Up to run
+release1 the flow read nominal capacitance at both corners with the platform's
+vias, and saw that run's worst path at -1.325 ns where sign-off saw -2.047 ns.
+The routing stage repairs setup and hold on the global route, but not slew and
+load: there, its buffers lengthened the nets that the router then detoured,
+and the routed total negative slack grew from -17.4 to -177 ns (runs
+diag-route and release1).
 
 7 Power and clock gating
 ========================

@@ -7,7 +7,7 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SCRIPTS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 VIEW_CORNERS  := slow typ fast
-BACKEND_TCL   := flow/timing_summary.tcl flow/clock_balance.tcl $(FLOW_SETTINGS)
+BACKEND_TCL   := flow/parasitics.tcl flow/timing_summary.tcl flow/clock_balance.tcl $(FLOW_SETTINGS)
 DIE_SIZE      := $(shell sed -n 's/^set die_size *//p' flow/settings.tcl)
 TOP           := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 
@@ -23,7 +23,7 @@ STREAM_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2
 # The SRAM layouts hold empty placeholder cells
 EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: scan cts route eco finish gds views backend
+.PHONY: scan cts route eco eco-shift finish gds views backend
 
 # ---------------------------------------------------------------
 # Stages
@@ -34,6 +34,7 @@ scan: $(FLOW_BUILD)/scan.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
+eco-shift: $(FLOW_BUILD)/eco_shift.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/otsego_chip_$(corner).lib)
@@ -51,7 +52,7 @@ $(FLOW_BUILD)/cts.stamp: flow/cts.tcl $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_BUILD)/s
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/cts_shift.stamp: flow/shift_repair.tcl $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_BUILD)/cts.odb FORCE
+$(FLOW_BUILD)/cts_shift.stamp: flow/shift_repair.tcl $(BACKEND_TCL) $(FLOW_SDC) constraints/shift.sdc $(FLOW_BUILD)/cts.odb FORCE
 	$(stage_stamp)
 
 $(FLOW_BUILD)/cts_shift.odb: $(FLOW_BUILD)/cts_shift.stamp
@@ -65,13 +66,20 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(FLOW_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
 # Repair on the extracted, routed database, and the router on the changes
-$(FLOW_BUILD)/eco.stamp: flow/eco.tcl $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_BUILD)/route.odb FORCE
+$(FLOW_BUILD)/eco.stamp: flow/eco.tcl flow/eco_route.tcl $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_BUILD)/route.odb FORCE
 	$(stage_stamp)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(FLOW_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/final.stamp: flow/finish.tcl $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_BUILD)/eco.odb FORCE
+# Hold repair under the shift constraints, one mode a session
+$(FLOW_BUILD)/eco_shift.stamp: flow/eco_shift.tcl flow/eco_route.tcl $(BACKEND_TCL) constraints/shift.sdc $(FLOW_BUILD)/eco.odb FORCE
+	$(stage_stamp)
+
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_shift.stamp
+	$(FLOW_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco_shift.log flow/eco_shift.tcl
+
+$(FLOW_BUILD)/final.stamp: flow/finish.tcl $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_BUILD)/eco_shift.odb FORCE
 	$(stage_stamp)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp

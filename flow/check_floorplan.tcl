@@ -209,15 +209,17 @@ foreach inst [$block getInsts] {
 # Frame buffer: two columns of four in the south, flush with the west and
 # east core edges, each pair facing its channel. On the frozen 1,945 um
 # core a 985 um column passes the middle by 16 um, so the columns are held
-# below the index, which heads the spine.
+# below the index, which stands on the east column.
 set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set index_bottom [$core yMax]
 foreach inst [instances_of $index_master] {
   set index_bottom [expr {min($index_bottom, [[$inst getBBox] yMin])}]
 }
 set columns {west {} east {}}
+set banks_top [$core yMin]
 foreach bank [instances_of $bank_master] {
   set box [$bank getBBox]
+  set banks_top [expr {max($banks_top, [$box yMax])}]
   if {[$box xMin] == [$core xMin]} {
     dict lappend columns west $bank
   } elseif {[$box xMax] == [$core xMax]} {
@@ -254,12 +256,14 @@ foreach inst [instances_of $ebuf_master] {
   }
 }
 
-# Index at the head of the spine, pins facing south
+# Index on top of the east column, flush with its west edge, pins facing
+# north, so that the head of the spine stays open
 set spine_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set east_x [expr {[$core xMax] - [[[ord::get_db] findMaster $bank_master] getWidth]}]
 foreach inst [instances_of $index_master] {
   set box [$inst getBBox]
-  if {abs(([$box xMin] + [$box xMax]) / 2 - $spine_middle) > $dbu || [$box yMin] < $core_middle_y || [facing $inst] ne "south"} {
-    fail "index [$inst getName] is not at the head of the spine facing south"
+  if {[$box xMin] != $east_x || [$box yMin] < $banks_top || [facing $inst] ne "north"} {
+    fail "index [$inst getName] is not on top of the east column facing north"
   }
 }
 
@@ -452,8 +456,8 @@ if {$scan_flops == 0} {
       fail "chain $chain ends on the synchronizer stage [$last getName]"
     }
     set place [lsearch -exact $flops $divider]
-    if {$place >= 0 && $place != [llength $flops] - 1} {
-      fail "the tx_clk divider is not last in chain $chain"
+    if {$place > 0} {
+      fail "the tx_clk divider is not first in chain $chain"
     }
     if {$place >= 0} { set divider_chain $chain }
   }

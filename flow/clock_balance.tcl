@@ -37,8 +37,8 @@ proc sink_latencies {} {
   return $latencies
 }
 
-# A latch on the net of a register's clock pin, such as the lockup latch
-# beside the divider, is delayed with it
+# A latch on the net of a register's clock pin, such as a scan lockup
+# latch, is delayed with it
 proc with_latches {pins} {
   set found $pins
   foreach pin $pins {

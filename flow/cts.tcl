@@ -24,7 +24,8 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
 }
 read_constraints
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+set_corner_rc
 
 # Clock nets are routed on Metal3 to Metal5, so their estimate takes the
 # mean of those layers' resistance and capacitance
@@ -64,22 +65,22 @@ set start [clock seconds]
 # The level 1 gates are the core's own gate instances on the clock pad's
 # net. Synthesis adds register-bank gates there too, for registers with
 # an enable outside the units, and those stay level 2. The core_clk level
-# 1 gates stand together near the core centre, in the gap between the bank
-# columns' tops and the index macro, just west of the index. At the centre
-# itself, under the middle of the 600 um index, every branch to the north
-# half ran round the macro and came 1.3 ns late at global route. The ts_rx
-# gate runs on ts_clk, which enters on the west side, so it stays beside
-# its unit.
+# 1 gates stand together at the core centre, at the head of the spine
+# between the bank columns, from which every branch runs north or south
+# without a macro in its way. Under the index macro, which headed the
+# spine up to run release1, every branch to the north half ran round it
+# and came 1.3 ns late at global route. The ts_rx gate runs on ts_clk,
+# which enters on the west side, so it stays beside its unit.
 set core [$block getCoreArea]
-set cluster_offset 40.0
-set banks_top 0
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $bank_master} { set banks_top [expr {max($banks_top, [[$inst getBBox] yMax])}] }
-  if {$master eq $index_master} { set index_box [$inst getBBox] }
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < $centre_x && $centre_x < [$box xMax] && [$box yMin] < $centre_y && $centre_y < [$box yMax]} {
+    error "the core centre lies on the macro [$inst getName]"
+  }
 }
-set centre_x [expr {[$index_box xMin] - round($cluster_offset * $dbu)}]
-set centre_y [expr {($banks_top + [$index_box yMin]) / 2}]
 set clock_pad [$block findInst u_pad_clk]
 set unit_gates {}
 foreach iterm [[[$clock_pad findITerm p2c] getNet] getITerms] {
@@ -221,13 +222,36 @@ proc spread {points} {
                [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-proc cut_points {points limit} {
+proc cut_points {points limit {count 8}} {
   lassign [spread $points] dx dy
-  if {[llength $points] <= 8 && ($dx + $dy <= $limit || [llength $points] == 1)} { return [list $points] }
+  if {[llength $points] <= $count && ($dx + $dy <= $limit || [llength $points] == 1)} { return [list $points] }
   set points [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
   set cut [expr {[llength $points] / 2}]
-  return [concat [cut_points [lrange $points 0 [expr {$cut - 1}]] $limit] [cut_points [lrange $points $cut end] $limit]]
+  return [concat [cut_points [lrange $points 0 [expr {$cut - 1}]] $limit $count] [cut_points [lrange $points $cut end] $limit $count]]
 }
+
+# The pad at the root of a clock net, through buffers and inverters
+proc clock_pad {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    if {[[$driver getMaster] isPad]} { return [$driver getName] }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return "" }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# A jtag_tck gate drives 4 registers at most. With 8 and about 100 um of
+# wire, the 1x gate's output slew was 178 ps at typical on 78 TAP clock
+# pins, against the limit of 150 (run release1). The TAP clock runs only
+# while a tester drives TCK, so the extra copies cost no power in use.
+set jtag_gate_count 4
 
 set families [dict create]
 foreach inst [$block getInsts] {
@@ -237,11 +261,14 @@ foreach inst [$block getInsts] {
   dict lappend families $key $inst
 }
 set bank_gates {}
+set jtag_families 0
 set copies  0
 set removed 0
 set free_clock [[[$block findInst u_core.u_cg_free.u_cell] findITerm GCLK] getNet]
 dict for {key gates} $families {
   set limit [expr {round(([lindex $key 1] eq $free_clock ? $free_bank_span : $bank_span) * $dbu)}]
+  set count [expr {[clock_pad [lindex $key 1]] eq "u_pad_jtag_tck" ? $jtag_gate_count : 8}]
+  if {$count != 8} { incr jtag_families }
   set points {}
   foreach gate $gates {
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -249,7 +276,7 @@ dict for {key gates} $families {
     }
   }
   set first [lindex $gates 0]
-  foreach group [cut_points $points $limit] {
+  foreach group [cut_points $points $limit $count] {
     if {[llength $gates]} {
       set gate  [lindex $gates 0]
       set gates [lrange $gates 1 end]
@@ -284,7 +311,7 @@ dict for {key gates} $families {
     incr removed
   }
 }
-puts "bank gates [llength $bank_gates] in [dict size $families] families, $copies new copies, $removed removed"
+puts "bank gates [llength $bank_gates] in [dict size $families] families ($jtag_families on jtag_tck), $copies new copies, $removed removed"
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

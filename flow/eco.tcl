@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set_thread_count $threads
 
 read_db $build_dir/route.odb
@@ -20,7 +21,8 @@ foreach sdc $sdc_files {
 }
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+set_corner_rc
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -50,9 +52,7 @@ foreach port [$block getBTerms] {
 # The routing stage's extraction, one read for each corner. Extracting in
 # this session would drop the router's patches from the wires that the
 # router then reads again (DRT-1010).
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
+read_corner_spefs $build_dir/route.spef
 report_parasitic_annotation
 write_timing_summary $reports/eco_before_summary.txt "routed and extracted, before the ECO"
 
@@ -115,6 +115,9 @@ foreach scene [get_scenes] {
 puts [format "ECO: setup %.3f ns, hold %.3f ns before repair" $setup_worst $hold_worst]
 if {$setup_worst >= 0 && $hold_worst >= 0 && !$clock_late} {
   write_db $build_dir/eco.odb
+  foreach path [list $build_dir/route.spef {*}[lmap corner {slow fast} {corner_spef $build_dir/route.spef $corner}]] {
+    file copy -force $path [file join [file dirname $path] [string map {route eco} [file tail $path]]]
+  }
   file copy -force $reports/eco_before_summary.txt $reports/eco_summary.txt
   exit
 }
@@ -123,15 +126,8 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && !$clock_late} {
 # Repair
 # ---------------------------------------------------------------
 
-# Cells that stay put keep their wires. Every cell is locked through the
-# legalization but the new and resized ones, and each net of a cell that
-# moved loses its wires, so that the router takes it again.
-remove_fillers
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-global_route -start_incremental
+# Fill out, every cell's location kept, global router in incremental mode
+set locations [eco_begin]
 
 set faster  {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 set savings {sg13g2_dlygate4sd3_1 0.60}
@@ -226,73 +222,16 @@ set hold_margin  0.05
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -sequence sizeup,swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $locations $name]} continue
-  if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [lindex [dict get $locations $name] 0] eq [$inst getLocation]} continue
-  incr moved
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-puts "ECO: $moved new or moved cells"
-global_route -end_incremental -allow_congestion
-
-# ---------------------------------------------------------------
-# Route the changes
-# ---------------------------------------------------------------
-
-filler_placement $fill_cells
-check_placement
-global_connect
-detailed_route \
-  -droute_end_iter 64 \
-  -output_drc $reports/eco_drc.rpt \
-  -verbose 1
-
-set round 0
-while {[check_antennas -report_file $reports/eco_antenna_$round.rpt] && $round < 2} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  detailed_route \
-    -droute_end_iter 64 \
-    -output_drc $reports/eco_drc_$round.rpt \
-    -verbose 1
-  incr round
-}
-check_antennas -report_file $reports/eco_antenna.rpt
+# Cells that stay put keep their wires; the new, resized and moved ones
+# are legalized and routed, with antenna repair
+eco_end $locations $fill_cells $reports eco
 write_db $build_dir/eco.odb
 
 # ---------------------------------------------------------------
 # Extracted timing after
 # ---------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
+extract_corners $build_dir/eco.spef
 report_parasitic_annotation
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -scenes slow -fields {slew cap fanout} -digits 3 > $reports/eco_setup.rpt

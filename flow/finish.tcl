@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
 set_thread_count $threads
 
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_shift.odb
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [liberty_files $corner] {
@@ -18,7 +18,8 @@ foreach sdc $sdc_files {
   read_sdc [file join $project_dir $sdc]
 }
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+set_corner_rc
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -42,16 +43,10 @@ write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 # Parasitics
 # ---------------------------------------------------------------
 
-# The kit's extraction rules hold one nominal model, so both corners
-# share it here. Sign-off extracts each corner afresh.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-
-# The timer sees the extraction only through the SPEF
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+# The kit's extraction rules hold one nominal model: final.spef is that
+# model with the kit's via resistances, and each corner reads it with its
+# capacitance scaled as in sign-off. Sign-off extracts each corner afresh.
+extract_corners $build_dir/final.spef
 report_parasitic_annotation
 
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -171,11 +171,17 @@ foreach column {0 1} {
 }
 set south_top [expr {$core_y0 + 2 * $pair_height + $bank_back_gap}]
 
-# Index at the head of the spine, pins facing fb_ctrl
+# Index on top of the east column, back to back with its top bank and
+# flush with the column's west edge, pins facing north towards fb_ctrl.
+# At the head of the spine (up to run release1) it capped the spine: the
+# macro blocks Metal1 to Metal4, so no vertical wire crossed it, and the
+# traffic between the spine and the north half ran east and west through
+# the 60 um gap beneath it, whose Metal3 and Metal5 the global route
+# filled. A net of 234 um between its pins went 2,044 um round the east
+# column (run diag-route, net _06928_).
 lassign [master_size $index_master] index_width index_height
 set index [instances_of $index_master]
-set spine_middle [expr {($core_x0 + $core_x1) / 2.0}]
-place_at [lindex $index 0] [expr {$spine_middle - $index_width / 2.0}] [expr {$south_top + $index_gap}] R0
+place_at [lindex $index 0] [lindex $column_x 1] [expr {$south_top + $index_gap}] MX
 
 # Elastic buffer at the north-west, pins facing ts_rx and t2mi_parse
 lassign [master_size $ebuf_master] ebuf_width ebuf_height

@@ -49,7 +49,7 @@ $(FLOW_BUILD)/floorplan.stamp: flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)
 $(FLOW_BUILD)/pdn.stamp: flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/floorplan.odb FORCE
 	$(stage_stamp)
 
-$(FLOW_BUILD)/place.stamp: flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/pdn.odb FORCE
+$(FLOW_BUILD)/place.stamp: flow/place.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/pdn.odb FORCE
 	$(stage_stamp)
 
 $(FLOW_BUILD)/place_report.stamp: flow/place_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/place.odb FORCE

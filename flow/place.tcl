@@ -12,7 +12,8 @@ foreach lib [liberty_files slow] {
 foreach sdc $sdc_files {
   read_sdc [file join $project_dir $sdc]
 }
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+set_corner_rc slow
 
 # The pads drive the board, and their outside nets are the SDC's loads
 foreach port [[ord::get_db_block] getBTerms] {
@@ -36,11 +37,11 @@ global_placement -timing_driven -routability_driven \
   -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # ---------------------------------------------------------------
-# Bank capture registers
+# Capture registers of the banks and the index
 # ---------------------------------------------------------------
 
-# Each bank's read data is captured by the flip-flops that its DOUT pins
-# drive. They are found through those nets, since synthesis names them
+# Each bank's read data, and the index's, is captured by the flip-flops
+# that its DOUT pins drive. They are found through those nets, since synthesis names them
 # after the read bus, and each moves into a strip of the channel beside its
 # pin after global placement, so that a DOUT net stays under the macro's
 # 64 fF limit. Later stages only legalize them. A placement region would
@@ -51,8 +52,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set halo  [expr {round($macro_halo * $dbu)}]
 set depth [expr {round($capture_depth * $dbu)}]
+set capture_count [dict create $bank_master 64 $index_master 48]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_master} continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $capture_count $master]} continue
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MX"} {
     set y0 [expr {[$box yMax] + $halo}]
@@ -70,7 +73,9 @@ foreach inst [$block getInsts] {
       $capture setLocation $pin_x [expr {$y0 + $depth / 2}]
     }
   }
-  if {[llength $captures] != 64} { error "bank [$inst getName] has [llength $captures] capture registers, not 64" }
+  if {[llength $captures] != [dict get $capture_count $master]} {
+    error "macro [$inst getName] has [llength $captures] capture registers, not [dict get $capture_count $master]"
+  }
 }
 
 # ---------------------------------------------------------------

@@ -20,7 +20,8 @@ foreach sdc $sdc_files {
 }
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+set_corner_rc
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -122,10 +123,11 @@ puts [format "route balance: ceiling %.3f ns, %d delay cells" $balance_ceiling $
 lap clock_balance
 
 global_route -start_incremental
-# Slew and load on the global route's parasitics, which see the detours
-# that the placement estimate missed: the index macro's DOUT nets (64 fF)
-# among them
-repair_design -max_utilization $max_utilization
+# No slew and load repair here: on release1's database it grew the
+# routed total negative slack from -17.4 to -177 ns (run diag-route
+# against release1), since its buffers lengthen the very nets that the
+# router then detours. Those limits are repaired at placement and on the
+# extraction in the ECO stage.
 repair_timing -setup -max_utilization $max_utilization -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
@@ -187,13 +189,8 @@ write_db $build_dir/route.odb
 # Extracted timing
 # ---------------------------------------------------------------
 
-# The timer sees the extraction only through a SPEF, one read a corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
+# The timer sees the extraction only through a SPEF, one a corner
+extract_corners $build_dir/route.spef
 report_parasitic_annotation
 lap extraction
 

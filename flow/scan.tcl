@@ -13,7 +13,8 @@ foreach lib [liberty_files slow] {
 foreach sdc $sdc_files {
   read_sdc [file join $project_dir $sdc]
 }
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+set_corner_rc slow
 set_dont_use $dont_use
 
 # The flow leaves scan_en free, so that its buffer tree is built and the
@@ -208,8 +209,12 @@ proc first_stage {flop} {
 }
 
 # Two chains balanced to one flop. Chain 0 takes the ts registers, which
-# sit in the north-west, and the western core registers; chain 1 takes
-# the eastern core registers and ends on the divider.
+# sit in the north-west, and the western core registers; chain 1 starts
+# on the divider and takes the eastern core registers. With the divider
+# last (up to run release1), scan_out1 changed on the falling edge and
+# missed the tester's strobe by 1.097 ns at the slow corner; first, it
+# hands its bit to a rising-edge register half a period later, and the
+# chain's output changes on the rising edge like chain 0's.
 set total   [llength $replaced]
 set length0 [expr {$total - $total / 2}]
 set ts_flops [dict get $trees ts]
@@ -233,15 +238,18 @@ for {set index [expr {[llength $ts_order] - 1}]} {$index >= 0} {incr index -1} {
 if {$index < 0} { error "every ts register is a first synchronizer stage" }
 set ts_order [concat [lreplace $ts_order $index $index] [list [lindex $ts_order $index]]]
 set west_order [nearest_order [lrange $core_flops 0 [expr {$west_count - 1}]] [centre [lindex $ts_order end]]]
-# Chain 1 is ordered back from the divider, so that its last core
-# register and lockup latch stand beside it
-set east_order [lreverse [nearest_order [lrange $core_flops $west_count end] [centre $divider]]]
+# Chain 1 runs on from the divider, so that its first core register
+# stands beside it
+set east_order [nearest_order [lrange $core_flops $west_count end] [centre $divider]]
 
 while {[first_stage [lindex $west_order end]]} {
   set west_order [linsert [lrange $west_order 0 end-1] end-1 [lindex $west_order end]]
 }
+while {[first_stage [lindex $east_order end]]} {
+  set east_order [linsert [lrange $east_order 0 end-1] end-1 [lindex $east_order end]]
+}
 set chain0 [concat $ts_order $west_order]
-set chain1 [concat $east_order [list $divider]]
+set chain1 [concat [list $divider] $east_order]
 
 # ---------------------------------------------------------------
 # Lockup latches
@@ -274,11 +282,9 @@ proc lockup_latch {name data_net clock_net near} {
 set last_ts  [lindex $ts_order end]
 set lockup0  [lockup_latch scan_lockup_ts [output_net $last_ts Q] [[$last_ts findITerm CLK] getNet] $last_ts]
 
-# Into the divider the latch is clocked by the divider's own clock. It
-# passes data while core_clk is high and closes at the divider's falling
-# edge, where a latch on core_clk would open and race the capture.
-set last_core [lindex $east_order end]
-set lockup1   [lockup_latch scan_lockup_divider [output_net $last_core Q] [[$divider findITerm CLK] getNet] $divider]
+# Out of the divider no latch is needed: its bit, launched on the falling
+# edge, reaches the next register's rising edge half a period later, and
+# holds until the falling edge after it.
 
 # ---------------------------------------------------------------
 # Stitching
@@ -295,7 +301,17 @@ proc stitch {chain first_net lockups} {
 }
 
 set end0 [stitch $chain0 [$scan_in0 getNet] [dict create [[lindex $west_order 0] getName] $lockup0]]
-set end1 [stitch $chain1 [[pad_pin scan_in1] getNet] [dict create [$divider getName] $lockup1]]
+# The divider also forwards tx_clk, so the chain takes its bit through a
+# buffer of its own beside it, and the forwarded clock's net gains only
+# that buffer's input
+set buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
+set buffer [odb::dbInst_create $block $buffer_master scan_divider_buffer]
+[$buffer findITerm [lindex $buffer_cell 1]] connect [output_net $divider Q]
+set divider_bit [odb::dbNet_create $block scan_divider_net]
+[$buffer findITerm [lindex $buffer_cell 2]] connect $divider_bit
+$buffer setLocation {*}[centre $divider]
+$buffer setPlacementStatus PLACED
+set end1 [stitch $chain1 [[pad_pin scan_in1] getNet] [dict create [[lindex $east_order 0] getName] $divider_bit]]
 
 # The scan outputs were tied low until now
 proc drive_scan_output {port_name net} {
@@ -311,17 +327,7 @@ proc drive_scan_output {port_name net} {
 }
 
 drive_scan_output scan_out0 $end0
-
-# The divider also forwards tx_clk, so the scan output takes it through a
-# buffer of its own beside the divider
-set buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
-set buffer [odb::dbInst_create $block $buffer_master scan_out1_buffer]
-[$buffer findITerm [lindex $buffer_cell 1]] connect $end1
-set buffered [odb::dbNet_create $block scan_out1_net]
-[$buffer findITerm [lindex $buffer_cell 2]] connect $buffered
-$buffer setLocation {*}[centre $divider]
-$buffer setPlacementStatus PLACED
-drive_scan_output scan_out1 $buffered
+drive_scan_output scan_out1 $end1
 
 global_connect
 
@@ -335,13 +341,12 @@ global_connect
 set channel [open $build_dir/scan_chains.txt w]
 puts $channel "# chain position instance edge clock"
 foreach index {0 1} chain [list $chain0 $chain1] lockups [list \
-    [list [[lindex $west_order 0] getName] scan_lockup_ts] \
-    [list [$divider getName] scan_lockup_divider]] {
+    [list [[lindex $west_order 0] getName] scan_lockup_ts] {}] {
   puts $channel "# chain $index: scan_in$index to scan_out$index, [llength $chain] registers"
   set position 0
   foreach flop $chain {
     set tree [clock_tree $flop CLK]
-    if {[$flop getName] eq [lindex $lockups 0]} {
+    if {[llength $lockups] && [$flop getName] eq [lindex $lockups 0]} {
       puts $channel [format "%d %5s %s %s %s" $index - [lindex $lockups 1] latch [expr {$tree eq "divider" ? "divider" : "ts"}]]
     }
     puts $channel [format "%d %5d %s %s %s" $index $position [string map {\\ ""} [$flop getName]] [expr {$tree eq "divider" ? "fall" : "rise"}] $tree]

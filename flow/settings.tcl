@@ -162,10 +162,11 @@ set index_master       RM_IHPSG13_1P_256x48_c2_bm_bist
 set l1_master          RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Channel between the pin edges of a bank pair, gap between the backs of
-# two pairs, and the halo that keeps cells off every macro edge
+# two pairs and between the east column and the index, and the halo that
+# keeps cells off every macro edge
 set bank_channel       110.0
 set bank_back_gap      3.0
-set index_gap          60.0
+set index_gap          3.0
 set l1_gap             20.0
 set macro_halo         10.0
 

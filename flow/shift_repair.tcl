@@ -20,7 +20,8 @@ foreach corner {slow fast} {
 }
 read_sdc [file join $project_dir constraints/shift.sdc]
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+set_corner_rc
 set_wire_rc -clock -resistance 9.5e-4 -capacitance 1.45e-4
 set_dont_use $dont_use
 

@@ -135,8 +135,8 @@ reason = "board load of 10 pF on every output, inside the pad's delay tables"
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_ts", "scan_lockup_divider"]
-reason = "lockup latches where a scan chain passes between clock trees"
+names  = ["scan_lockup_ts"]
+reason = "lockup latch where scan chain 0 passes from the ts clock tree to the core_clk tree"
 
 # ---------------------------------------------------------------
 # Crossings

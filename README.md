@@ -109,10 +109,10 @@ placed database, and the floorplan check.
 ## Sign-off
 
 `make signoff` rebuilds the layout from synthesis through scan, the clock
-tree, shift-mode repair, routing, the ECO, the final stage and the GDS with
-seal ring and fill, runs `signoff run` on it, and then every project check
-(`make -k checks`). Each stage reruns when the content of its inputs changes.
-In run `release1` synthesis to the GDS took about 1.1 hours on 6 threads,
+tree, shift-mode repair, routing, the ECO, a hold ECO under the shift
+constraints, the final stage and the GDS with seal ring and fill, runs
+`signoff run` on it, and then every project check (`make -k checks`). Each
+stage reruns when the content of its inputs changes. In run `release1` synthesis to the GDS took about 1.1 hours on 6 threads,
 sign-off about 60 minutes on 6 and the project's checks about 25 minutes.
 
 `make views` puts the hand-off views of the final layout in `build/views`
