@@ -230,28 +230,43 @@ proc cut_points {points limit {count 8}} {
   return [concat [cut_points [lrange $points 0 [expr {$cut - 1}]] $limit $count] [cut_points [lrange $points $cut end] $limit $count]]
 }
 
-# The pad at the root of a clock net, through buffers and inverters
-proc clock_pad {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver NULL
+# The pads at the root of a clock net, back through buffers, inverters,
+# the clock inputs of gates and both data inputs of a multiplexer
+proc clock_pads {net} {
+  set pads {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[[$driver getMaster] isPad]} {
+        lappend pads [$driver getName]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend queue [[$driver findITerm A] getNet]
+      } elseif {[string match sg13g2_slgcp_* $master]} {
+        lappend queue [[$driver findITerm CLK] getNet]
+      } elseif {[string match sg13g2_mux2_* $master]} {
+        lappend queue [[$driver findITerm A0] getNet] [[$driver findITerm A1] getNet]
+      }
     }
-    if {$driver eq "NULL"} { return "" }
-    if {[[$driver getMaster] isPad]} { return [$driver getName] }
-    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return "" }
-    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $inputs] != 1} { return "" }
-    set net [[lindex $inputs 0] getNet]
   }
-  return ""
+  return $pads
 }
 
-# A jtag_tck gate drives 4 registers at most. With 8 and about 100 um of
-# wire, the 1x gate's output slew was 178 ps at typical on 78 TAP clock
-# pins, against the limit of 150 (run release1). The TAP clock runs only
-# while a tester drives TCK, so the extra copies cost no power in use.
-set jtag_gate_count 4
+# A gate on the jtag_tck or ts_clk tree drives 4 registers at most. With
+# 8 and about 100 um of wire, the 1x gate's output slew at typical was
+# 178 ps on 78 TAP clock pins (run release1) and 188 ps on 86 ts_rx
+# clock pins (run flow9), against the limit of 150. The TAP clock runs
+# only while a tester drives TCK, and the ts_rx registers sit behind
+# their unit gate, so the extra copies cost little power.
+set small_gate_count 4
+set small_gate_pads  {u_pad_jtag_tck u_pad_ts_clk}
 
 set families [dict create]
 foreach inst [$block getInsts] {
@@ -261,14 +276,17 @@ foreach inst [$block getInsts] {
   dict lappend families $key $inst
 }
 set bank_gates {}
-set jtag_families 0
+set small_families 0
 set copies  0
 set removed 0
 set free_clock [[[$block findInst u_core.u_cg_free.u_cell] findITerm GCLK] getNet]
 dict for {key gates} $families {
   set limit [expr {round(([lindex $key 1] eq $free_clock ? $free_bank_span : $bank_span) * $dbu)}]
-  set count [expr {[clock_pad [lindex $key 1]] eq "u_pad_jtag_tck" ? $jtag_gate_count : 8}]
-  if {$count != 8} { incr jtag_families }
+  set count 8
+  foreach pad [clock_pads [lindex $key 1]] {
+    if {$pad in $small_gate_pads} { set count $small_gate_count }
+  }
+  if {$count != 8} { incr small_families }
   set points {}
   foreach gate $gates {
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -311,7 +329,7 @@ dict for {key gates} $families {
     incr removed
   }
 }
-puts "bank gates [llength $bank_gates] in [dict size $families] families ($jtag_families on jtag_tck), $copies new copies, $removed removed"
+puts "bank gates [llength $bank_gates] in [dict size $families] families ($small_families on jtag_tck or ts_clk), $copies new copies, $removed removed"
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

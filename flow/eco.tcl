@@ -214,6 +214,15 @@ foreach round {1 2 3} {
 
 write_clock_latencies $reports/eco_clock_after.txt
 
+# ---------------------------------------------------------------
+# Slew and load on the extraction
+# ---------------------------------------------------------------
+
+# Each net with a pin over its slew or capacitance limit on the
+# extraction is mended at its driver (mend_limits in eco_route.tcl)
+mend_limits
+
+
 # The loaded database holds no global routes, from which the resizer's
 # buffering moves build their trees (RSZ-0074, even with -skip_buffering),
 # so setup is repaired by sizing and pin swaps alone

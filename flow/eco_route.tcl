@@ -74,3 +74,67 @@ proc eco_end {locations fill_cells reports prefix} {
   check_antennas -report_file $reports/${prefix}_antenna.rpt
   return $moved
 }
+
+# ---------------------------------------------------------------
+# Slew and load on the extraction
+# ---------------------------------------------------------------
+
+# repair_design takes no parasitics from a SPEF: it falls back to wire
+# load models (EST-0027) and finds nothing to mend. Run flow9's sign-off
+# found 121 pins over the slew limit at the slow corner, most of them on
+# nets from a 1x gate of the read-data multiplexer round a bank column
+# (up to 1,006 um routed for 433 um between the pins), and 6 drivers over
+# 300 fF. So each net with a pin over its slew or capacitance limit on
+# the extraction is mended at its driver: a buffer is made one size
+# larger (16x at most), and any other cell gets an 8x buffer beside its
+# output that takes all the net's loads. The pads' outside pins, held to
+# their tables under sign-off's macro_pin list, and nets whose driver is
+# a pad or a macro are left alone. The procedures need insert_driver and
+# pin_location of clock_balance.tcl.
+proc limit_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && ![string match u_pad_* $pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc mend_limits {} {
+  set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set mended [dict create]
+  set upsized 0
+  set buffered 0
+  set violators [limit_violators]
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $mended [get_full_name $net]]} continue
+    dict set mended [get_full_name $net] 1
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set db_net [sta::sta_to_db_net $net]
+    if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master] || $master eq "sg13g2_buf_16"} continue
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [string match sg13g2_slgcp* $master]} continue
+    if {[dict exists $larger $master]} {
+      replace_cell $cell [dict get $larger $master]
+      incr upsized
+    } else {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[catch {insert_driver sg13g2_buf_8 $loads [pin_location $driver] eco_load} message]} {
+        puts "slew and load: no buffer on [get_full_name $net]: $message"
+        continue
+      }
+      incr buffered
+    }
+  }
+  puts "slew and load: [llength $violators] pins over, $upsized buffers made larger, $buffered buffers added"
+  return [list [llength $violators] $upsized $buffered]
+}

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 set_thread_count $threads
 
@@ -16,6 +17,9 @@ set_thread_count $threads
 # repairs them on placement estimates (shift_repair.tcl); run release1's
 # sign-off still found -0.248 ns of shift hold on the routed layout.
 # OpenROAD repairs one mode a session, so this stage follows the ECO.
+# It also mends any pin still over its slew or capacitance limit on the
+# ECO's extraction, since the ECO's own buffers are routed only at its
+# end (run flow9's database: 127 pins over before the ECO, 3 after).
 read_db $build_dir/eco.odb
 define_corners slow fast
 foreach corner {slow fast} {
@@ -43,14 +47,16 @@ set hold_worst 1e9
 foreach scene [get_scenes] {
   set hold_worst [expr {min($hold_worst, [nanoseconds [sta::worst_slack_scene [sta::find_scene $scene] min]])}]
 }
-puts [format "shift ECO: hold %.3f ns before repair" $hold_worst]
-if {$hold_worst >= 0} {
+set limit_pins [llength [limit_violators]]
+puts [format "shift ECO: hold %.3f ns, %d pins over their slew or capacitance limit before repair" $hold_worst $limit_pins]
+if {$hold_worst >= 0 && !$limit_pins} {
   write_db $build_dir/eco_shift.odb
   file copy -force $reports/eco_shift_before_summary.txt $reports/eco_shift_summary.txt
   exit
 }
 
 set locations [eco_begin]
+mend_limits
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization
 eco_end $locations $fill_cells $reports eco_shift
 write_db $build_dir/eco_shift.odb
@@ -59,4 +65,5 @@ extract_corners $build_dir/eco_shift.spef
 report_parasitic_annotation
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -scenes fast -fields {slew cap fanout} -digits 3 > $reports/eco_shift_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_shift_electrical.rpt
 write_timing_summary $reports/eco_shift_summary.txt "shift constraints, after the repair, [expr {[clock seconds] - $start}] s"
