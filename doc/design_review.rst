@@ -142,6 +142,10 @@ descriptor is written at frame start, the status word is kept in the buffer and
 the END tag tells the modulator. D2's rewind of the write pointer likewise
 becomes an ABORTED frame.
 
+The statuses above are those at RTL freeze. On the layout of run
+``release2``, D8's budget held: the project's clock check measured 3.040 ns
+of insertion delay from the pad (limit 3.5 ns).
+
 Review of the clock tree as built
 =================================
 
@@ -196,6 +200,12 @@ same way, on the clock stage's and the router's databases of run
 |              | never delayed as a whole.                    |          | stage's comment now says so.                 |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+---------+
 
+The statuses above are those after run ``flow-np16-m3``. On the layout of
+run ``release2``, R6's skew held: the project's clock check measured 0.499
+ns over 5,061 sinks after routing (limit 0.6 ns). R8 stays open there:
+sign-off found 23 register clock pins at 180.5 ps at typical, behind 1x
+register-bank gates with 8 registers.
+
 Review of the revision at RTL freeze
 ====================================
 
@@ -204,7 +214,7 @@ power, clock and read-path targets, and the architecture was revised for
 idle power, partial load, the clock tree, frame buffer reads, the status
 outputs and the outline. That revision was reviewed in the same way, with the
 routed run's records and the RTL for facts. The findings are listed below with
-their status after runs ``flow4``, ``flow5`` and ``release1``.
+their status after runs ``flow4``, ``flow5``, ``release1`` and ``release2``.
 
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 | Finding      | Failing case                                 | Severity | Fix                                          | Covered by                 | Status  |
@@ -222,21 +232,21 @@ their status after runs ``flow4``, ``flow5`` and ``release1``.
 |              | an idle cycle.                               |          | 37 ns period.                                | 1 to 8, all CRCs good;     |         |
 |              |                                              |          |                                              | fails on the faulty gate   |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
-| E3 ungated   | Free-running sinks on a small branch at the  | serious  | They stand behind ``u_cg_free`` at the gate  | the project's clock check  | open    |
+| E3 ungated   | Free-running sinks on a small branch at the  | serious  | They stand behind ``u_cg_free`` at the gate  | the project's clock check  | pass    |
 | branch       | cluster arrive 2 ns before the gated         |          | cluster and are balanced with the gated      | over every core_clk sink   |         |
 | outside the  | branches.                                    |          | branches.                                    | on the routed layout: in   |         |
-| skew limit   |                                              |          |                                              | release1 the earliest sink |         |
-|              |                                              |          |                                              | is a snapshot register     |         |
-|              |                                              |          |                                              | (2.891 ns), none on the    |         |
-|              |                                              |          |                                              | free branch, but the skew  |         |
-|              |                                              |          |                                              | is 0.708 ns (limit 0.6)    |         |
+| skew limit   |                                              |          |                                              | release2 insertion 3.040   |         |
+|              |                                              |          |                                              | ns and skew 0.499 ns over  |         |
+|              |                                              |          |                                              | 5,061 sinks (release1:     |         |
+|              |                                              |          |                                              | 3.599 and 0.708 ns)        |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 | E4 idle flop | The planned idle list held 52 flip-flops     | serious  | The idle budget is drawn from the netlist.   | the power check's idle     | pass    |
 | count        | where the netlist clocks 76 in every cycle.  |          | Slow synchronizers run on gates opened once  | table, and idle_sinks.py,  |         |
 | understated  |                                              |          | per period or by activity, named in their    | which gives each clock pin |         |
 |              |                                              |          | crossing entries.                            | running in idle its reason |         |
 |              |                                              |          |                                              | (301 of 302 in flow5, 281  |         |
-|              |                                              |          |                                              | of 281 in release1)        |         |
+|              |                                              |          |                                              | of 281 in release1, 290 of |         |
+|              |                                              |          |                                              | 290 in release2)           |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 | E5 status    | With 3.2 ns of latency and 4.35 ns of pad    | serious  | Asynchronous levels straight from registers, | signoff timing in every    | pass    |
 | outputs at   | into 10 pF, the pin budget against core_clk  |          | bounded by 8.4 ns from the register's clock  | mode; status_outputs       |         |

@@ -15,9 +15,10 @@ macros in a ring of 64 pads on a 2,680 µm square die. Configuration arrives
 in band, and the registers cannot be read from the board. The board sees the
 chip's state only through six status pins and the TAP.
 
-The design is not signed off. Measured figures come from run ``release1``,
-the release run (``make signoff`` from a clean clone of commit b666e6d),
-unless another run is named. These notes were written from the Otsego-T2MI
+The design is not signed off. Measured figures come from run ``release2``,
+the run of release 1.1 (``make gds`` from a clean clone of commit 0c9c2aa,
+then ``make signoff`` after a checkout of commit 45d8a95, which changed only
+the pending list), unless another run is named. These notes were written from the Otsego-T2MI
 specification and interface, the constraints, the sign-off open items and
 the run records, and nothing was run for them.
 
@@ -63,14 +64,14 @@ below.
 =======================================  ========  ===========  ==========
 Figure                                   Limit     Measured     Run
 =======================================  ========  ===========  ==========
-Insertion delay, latest                  3.5 ns    3.599 ns     release1
-Insertion delay, earliest                none      2.891 ns     release1
-Skew                                     0.6 ns    0.708 ns     release1
-``tx_clk`` divider clock, falling edge   none      3.364 ns     release1
+Insertion delay, latest                  3.5 ns    3.040 ns     release2
+Insertion delay, earliest                none      2.541 ns     release2
+Skew                                     0.6 ns    0.499 ns     release2
+``tx_clk`` divider clock, falling edge   none      2.753 ns     release2
 =======================================  ========  ===========  ==========
 
-The latest sink is ``u_core.u_fb_ctrl.g_bank[5].u_ram.read_issued``. Both the
-latest insertion delay and the skew miss their limits (section 8).
+The latest sink is ``u_core.u_fb_ctrl.g_bank[5].u_ram.ren``. Both the latest
+insertion delay and the skew meet their limits.
 
 2.2 Forwarded clock and modulator timing
 ----------------------------------------
@@ -98,9 +99,9 @@ Load on each output, at most                10 pF
 
 Before pad mismatch and on-chip variation, this leaves 5.12 ns of setup
 margin and 3.21 ns of hold margin (Otsego-T2MI specification, section 4.2).
-The sign-off of run ``release1`` lists no miss on these outputs in the
-functional mode. Its only output misses are in shift mode, on ``scan_out1``
-and ``tx_clk``, both driven from the falling-edge divider (section 8).
+The sign-off of run ``release2`` lists no miss on these outputs in any mode.
+Scan chain 1 starts on the falling-edge divider, so ``scan_out1`` changes on
+the rising edge, as ``scan_out0`` does.
 ``tx_clk`` is low during ``rst_n`` and first rises in core cycle 1 after
 release. It keeps running through front-end resets and memory BIST, with
 IDLE bytes on the outputs.
@@ -170,8 +171,8 @@ synchronizer and must not take two pins as one word (Otsego-T2MI interface,
 section 5.4). The constraints bound each path to 8.4 ns from the clock pin
 of its register into 10 pF, with clock latency left out. Measured from the
 ``clk`` pad, a change therefore reaches the pin within 8.4 ns plus the
-register's insertion delay (at most 3.599 ns in run ``release1``). Run
-``release1`` met the bound, and the project's check found every status pin
+register's insertion delay (at most 3.040 ns in run ``release2``). Run
+``release2`` met the bound, and the project's check found every status pin
 driven straight from a flip-flop.
 
 ``st_crc_err``, ``st_overflow`` and ``st_late`` are the sticky bits of
@@ -298,7 +299,7 @@ the stored frames, the index, the pending emission and both L1 copies. A
 leaves the run bit set.
 
 BIST passed on all 12 macros in the gate-level simulation of the final
-netlist of run ``release1``, within its sign-off (24 of 24 items).
+netlist of run ``release2``, within its sign-off (24 of 24 items).
 
 5.3 Scan
 --------
@@ -322,9 +323,10 @@ bypassed, so ``rst_n`` reaches every register directly and must be held high
 during shift and changed only with ``scan_clk`` stopped. The two chains run
 from ``scan_in0`` to ``scan_out0`` and from ``scan_in1`` to ``scan_out1``,
 and differ in length by one flop at most. TAP registers are not scanned.
-Two lockup latches stand where a chain passes between clock trees. The
-``tx_clk`` divider is the last flop of its chain, so ``scan_out1`` changes
-after the falling edge of ``scan_clk``.
+One lockup latch stands where chain 0 passes from the ts registers to the
+core registers. The ``tx_clk`` divider is the first flop of chain 1 and
+hands its bit to the next register half a period later, so both scan
+outputs change after the rising edge of ``scan_clk``.
 
 The constraints assume that the tester drives every input between 5 and
 10 ns after its ``scan_clk`` edge and needs every output valid 10 ns before
@@ -332,9 +334,8 @@ the next rising edge, both at the pins. The chain order, with each flop's
 clock edge, is written by the scan stage with the netlist.
 
 The shift simulation of the final netlist passed 2,785 bits through each
-chain (run ``release1``). The same run misses shift timing on ``scan_out1``
-and ``tx_clk`` and on a hold path into the front-end reset acknowledge
-synchronizer (section 8).
+chain (run ``release2``), and its sign-off met setup and hold in shift mode
+at every corner. The ``scan_clk`` port skew is open (section 8).
 
 6 Supplies and power
 ====================
@@ -352,19 +353,19 @@ at full load. The chip is one level, so the whole limit belongs to it. The
 drop is measured on the die from the core supply pads, and package and
 board drops are not in it.
 
-The static IR drop of run ``release1`` is given below as a share of 1.08 V.
+The static IR drop of run ``release2`` is given below as a share of 1.08 V.
 The sign-off reads it at its own full-load workload. The project's check
-reads it at 1.25 times full load, which is 4.14 mW of standard cells and
+reads it at 1.25 times full load, which is 3.68 mW of standard cells and
 macros, fed from the four VDD and four VSS pads.
 
 ============================  ==================  ==================  ======  ==========
 Workload                      VDD                 VSS                 Limit   Run
 ============================  ==================  ==================  ======  ==========
-full load, sign-off           0.727 mV (0.06%)    0.727 mV (0.06%)    1.6%    release1
-1.25 times full load          4.10 mV (0.38%)     3.90 mV (0.36%)     2%      release1
+full load, sign-off           0.609 mV (0.05%)    0.537 mV (0.04%)    1.6%    release2
+1.25 times full load          4.51 mV (0.42%)     2.53 mV (0.23%)     2%      release2
 ============================  ==================  ==================  ======  ==========
 
-The worst drop at 1.25 times full load lies near (1263, 1554) µm. The maps
+The worst drop at 1.25 times full load lies near (1673, 1841) µm on VDD. The maps
 are kept with the run records.
 
 6.2 Power
@@ -379,17 +380,18 @@ corner.
 ==============  ==========  ============  ==========  ============  ======  ==========
 Workload        Slow        Of full load  Typical     Of full load  Limit   Run
 ==============  ==========  ============  ==========  ============  ======  ==========
-full load       3,271 µW    100%          4,091 µW    100%          none    release1
-partial load    2,151 µW    65.8%         2,672 µW    65.3%         40%     release1
-idle            1,623 µW    49.6%         2,002 µW    48.9%         15%     release1
+full load       2,902 µW    100%          3,624 µW    100%          none    release2
+partial load    1,850 µW    63.8%         2,293 µW    63.3%         40%     release2
+idle            1,353 µW    46.6%         1,663 µW    45.9%         15%     release2
 ==============  ==========  ============  ==========  ============  ======  ==========
 
-Both ratios miss their limits. Of the 1,623 µW in idle, the always-open
-branch behind ``u_cg_free`` draws 644 µW, the ungated ``core_clk`` network
-156 µW and the delay cells of the balance 329 µW. The figures rest on the
-testbench's workloads and on the flow's single extraction, read at the slow
-corner too. No SRAM enable was high in 109,673 idle cycles, and 99.5% of
-the flops (5,502 of 5,529) stand behind clock gates (run ``release1``).
+Both ratios miss their limits. Of the 1,353 µW in idle, the always-open
+branch behind ``u_cg_free`` draws 549 µW, the ungated ``core_clk`` network
+126 µW and the delay cells of the balance 241 µW. The figures rest on the
+testbench's workloads and on the flow's nominal extraction, read unscaled at
+the slow corner too. No SRAM enable was high in 109,673 idle cycles, and
+99.5% of the flops (5,502 of 5,529) stand behind clock gates (run
+``release2``).
 
 The power of the whole chip at the slow corner is split below. The macro
 figures rest on the kit's SRAM model and Liberty and are estimates.
@@ -397,15 +399,17 @@ figures rest on the kit's SRAM model and Liberty and are estimates.
 =====================  ===========  ===========  ===========  ==========
 Part                   Full         Partial      Idle         Run
 =====================  ===========  ===========  ===========  ==========
-standard cells         3,271 µW     2,151 µW     1,623 µW     release1
-macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release1
-pads                   16,074 µW    15,412 µW    15,128 µW    release1
-whole chip             19,384 µW    17,592 µW    16,776 µW    release1
+standard cells         2,902 µW     1,850 µW     1,353 µW     release2
+macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release2
+pads                   8,518 µW     7,856 µW     7,572 µW     release2
+whole chip             11,459 µW    9,736 µW     8,950 µW     release2
 =====================  ===========  ===========  ===========  ==========
 
-At the typical corner the whole chip drew 24,130 µW at full load and
-20,844 µW in idle (run ``release1``). The sign-off of run ``release1`` gives
-one power figure, 24.06 mW, read at the typical corner on its own workload.
+At the typical corner the whole chip drew 14,255 µW at full load and
+11,096 µW in idle (run ``release2``). The sign-off of run ``release2`` gives
+one power figure, 14.19 mW, read at the typical corner on its own workload.
+The pads' share fell from run ``release1`` (16,074 µW at full load, slow)
+with the routed layout; the cause was not looked into.
 
 7 Hand-off views
 ================
@@ -413,55 +417,39 @@ one power figure, 24.06 mW, read at the typical corner on its own workload.
 ``make gds`` builds the layout with seal ring and fill, with the netlist,
 an abstract LEF, the extracted SPEF and the SDC beside it, and ``make
 views`` writes Liberty timing models at the slow, typical and fast corners.
-Views made from the layout of run ``release1`` come from a layout that is
+Views made from the layout of run ``release2`` come from a layout that is
 not signed off.
 
 8 Open items
 ============
 
-The sign-off of run ``release1`` did not pass. Every miss is listed below
+The sign-off of run ``release2`` did not pass. Every miss is listed below
 with its figure, and each has its row among the sign-off open items. The
-changes made since run ``flow5`` closed its ``ts_clk`` port skew, the
-clock-pin slew and fanout of the ``ts_rx`` branch, the GatPoly density and
-the starting utilization. The capture registers of the index macro are not
-yet placed at its pins.
+changes made since run ``release1`` closed its setup, hold and shift misses,
+the index macro's ``A_DOUT`` load and every slew and capacitance miss, the
+``jtag_tck`` clock-pin slew, and the project's clock tree limits.
 
 +----------------------------+--------------------------------------------------+----------------------------------+
-| Item                       | Figure (run ``release1``)                        | Limit or state                   |
+| Item                       | Figure (run ``release2``)                        | Limit or state                   |
 +============================+==================================================+==================================+
-| ``otsego_chip:slack``      | setup -2.047 ns from ``u_core.fb_rd_addr[0]`` to | 0 ns. The drivers feed routed    |
-|                            | the gate ``_40575_``, 231 endpoints in func and  | nets of up to 0.43 pF that the   |
-|                            | mbist. Hold -0.162 ns in func on a bank's scan   | global route's estimate read as  |
-|                            | path, 3 endpoints. Shift ``scan_out1`` -1.097 ns | met                              |
-|                            | and ``tx_clk`` -0.564 ns from the falling-edge   |                                  |
-|                            | divider. Shift hold -0.248 ns on the front-end   |                                  |
-|                            | reset acknowledge synchronizer                   |                                  |
-+----------------------------+--------------------------------------------------+----------------------------------+
-| ``otsego_chip:clocks``     | port skew on ``scan_clk`` 1.99 ns, with          | 1.2 ns and 150 ps. The           |
-|                            | ``in_valid`` at the ts tree's root. Clock-pin    | ``ts_clk`` port skew is met      |
-|                            | slew 178 ps at typical on 78 ``jtag_tck`` pins   |                                  |
-+----------------------------+--------------------------------------------------+----------------------------------+
-| ``otsego_chip:electrical`` | up to 463 fF on the index macro's ``A_DOUT``,    | 64 fF on ``A_DOUT``, and the     |
-|                            | 37 pins. Slew on 118 pins at the slow corner,    | library's slew limits            |
-|                            | worst 4.15 ns                                    |                                  |
+| ``otsego_chip:clocks``     | port skew on ``scan_clk`` 1.573 ns, with         | 1.2 ns and 150 ps. The           |
+|                            | ``in_valid`` at 1.309 ns on the ts tree against  | ``core_clk``, ``ts_clk`` and     |
+|                            | a mean of 2.882 ns. Clock-pin slew 180.5 ps at   | ``jtag_tck`` port skews are met  |
+|                            | typical on 23 ``core_clk`` pins behind 1x gates  |                                  |
+|                            | with 8 registers                                 |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
 | ``otsego_chip:routing:``   | the 44 port pins on the bond pads' TopMetal2 are | a fault of the check on signoff  |
-| ``top_layer``              | counted as nets above Metal5. No signal wire     | 1.6d                             |
-|                            | lies above Metal5 (runs ``flow5`` and            |                                  |
-|                            | ``release1``)                                    |                                  |
+| ``top_layer``              | counted as nets above Metal5. No signal wire     | 1.6d, tried again with the same  |
+|                            | lies above Metal5 (runs ``flow5``, ``release1``  | result                           |
+|                            | and ``release2``)                                |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
-| ``power_ratios``           | idle 49.6%, partial 65.8% of full-load           | 15% and 40%                      |
-|                            | standard-cell power                              |                                  |
-+----------------------------+--------------------------------------------------+----------------------------------+
-| ``clock_tree``             | insertion 3.599 ns and skew 0.708 ns after       | 3.5 ns and 0.6 ns                |
-|                            | routing                                          |                                  |
+| ``power_ratios``           | idle 46.6%, partial 63.8% of full-load           | 15% and 40%                      |
+|                            | standard-cell power at the slow corner           |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
 
-For the board, the setup and hold misses of the functional mode lie inside
-the core, on the frame buffer read address and a bank's scan path. The
-shift items and the ``scan_clk`` port skew concern the tester's scan
-timing, and the clock-pin slew concerns the TAP. The ``ts_clk`` port skew,
-which bears on the TS input timing of section 3.3, is met. No functional
-miss is listed for the modulator outputs, and the status outputs met their
-bound in run ``release1``. The Otsego-T2MI design review also keeps
-findings D5, D8, R6, R8, R9, E3 and E4 open, each with its covering run.
+For the board, no functional timing miss is listed. The ``scan_clk`` port
+skew concerns the tester's scan timing, and the clock-pin slew lies inside
+the core. The ``ts_clk`` port skew, which bears on the TS input timing of
+section 3.3, is met, and the status outputs met their bound in run
+``release2``. The Otsego-T2MI design review also keeps findings D5, D8, R6,
+R8 and R9 open, each with its covering run.

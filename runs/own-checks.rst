@@ -41,6 +41,11 @@ bounded outputs             outputs count as constrained,      delay: all six li
 idle_sinks.py, gates by     flow5 files with the final         the same without the netlist: ``_41547_`` has
 number                      netlist: 302 of 302 with a reason  no reason, fail; a missing netlist: cannot run,
                                                                fail
+check_floorplan.tcl, index  flow9 scan database: pass          release1's scan database (index at the head of
+and divider                 (utilization 56.3%)                the spine, divider last in chain 1): "index ...
+                                                               is not on top of the east column facing
+                                                               north" and "the tx_clk divider is not first
+                                                               in chain 1", fail
 ==========================  =================================  ====================================================
 
 2 Power ratios

@@ -55,6 +55,22 @@ release1       global route  -3.799    -178.4    -0.528    0         --     696,
 release1       routed        -2.465    -177.2    -0.034    --        0      755,202
 release1       ECO           -1.325    -87.25    -0.173    --        0      758,263
 release1       sign-off      -2.047    --        -0.248    --        0      758,263
+flow9          cts           +0.225    0.000     +0.080    --        --     712,880
+flow9          global route  -1.056    -15.52    -0.070    0         --     717,648
+flow9          routed        -0.942    -9.893    +0.024    --        0      751,162
+flow9          ECO           -0.104    -0.105    +0.045    --        0      751,454
+flow9          sign-off      -0.001    --        +0.008    --        0      751,454
+flow10         cts           +0.225    0.000     +0.080    --        --     713,763
+flow10         global route  -1.056    -15.49    -0.071    0         --     718,417
+flow10         routed        -0.874    -9.168    +0.026    --        0      751,925
+flow10         ECO           -0.103    -0.103    +0.051    --        0      754,720
+release2       routed        -0.874    -9.168    +0.026    --        0      751,925
+release2       ECO           -0.103    -0.103    +0.051    --        0      754,720
+release2       sign-off      +0.117    --        +0.052    --        0      754,823
+flow11         cts           +0.244    0.000     +0.078    --        --     731,787
+flow11         routed        -0.896    -14.55    -0.002    --        --     804,296
+flow11         ECO           -0.465    -4.660    +0.039    --        --     807,301
+flow11         sign-off      +0.137    --        +0.051    --        --     807,696
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -69,7 +85,10 @@ cts-g and route-e), ``flow-np16.rst``, ``flow-np16-m3.rst`` (which also
 covers flow-np16-m4 and drc-fill), ``power-by-unit.rst`` (the power check
 by unit on the layout of flow-np16-m3), ``flow5.rst`` (which also covers
 flow4 and flow6), ``release1.rst`` (which also covers flow7, flow8 and
-diag-route) with ``release1-power.rst``, the power table of the release run.
+diag-route) with ``release1-power.rst``, the power table of the release run,
+``flow9.rst`` (which also covers flow10, flow11 and retry-routing) and
+``release2.rst`` with ``release2-power.rst``, the power table of release
+1.1.
 
 Run ``flow6`` took the flow changes that ``flow5``'s sign-off called for
 (capture registers beside every macro's pins, the ts_rx branch given back to
@@ -81,4 +100,13 @@ at global route before repair against -1.55 ns in ``flow5``. It was stopped
 there. Only the ts_rx change was kept.
 
 ``signoff.csv`` is written by ``signoff run signoff/otsego_chip.toml --record``
-and holds the main figures of the last run recorded, ``release1``.
+and holds the main figures of the last run recorded, ``release2``.
+
+From ``flow9`` on, the flow reads parasitics as sign-off does (kit vias,
+capacitance scaled 1.12 slow and 0.88 fast), so its WNS figures are not
+comparable with the earlier rows, which read nominal capacitance: on
+``diag-route``'s database the two readings gave -2.280 and -3.293 ns.
+The ECO rows of ``flow9``, ``flow10`` and ``release2`` have the tx_data[0]
+output as their worst path, timed with both corners loaded, which sign-off
+passes. The shift hold ECO that follows read +0.197 ns setup and +0.052 ns
+hold under the shift constraints in ``flow10`` and ``release2``.

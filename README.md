@@ -8,12 +8,12 @@ stream's timestamps, the network delay and the transmitter's own offset. It is
 one flat chip, `otsego_chip`, in IHP SG13G2 at 118.86 MHz, with 12 SRAM macros
 in a 64-pad ring.
 
-![Routed layout](runs/release1.png)
+![Routed layout](runs/release2.png)
 
-The picture is the routed, filled and sealed layout of run `release1`, the
+The picture is the routed, filled and sealed layout of run `release2`, the
 release run, on the 2,680 µm die, with the eight frame buffer banks in two
-columns in the south half, the index macro across the middle, and the
-logic, the elastic buffer and the L1 copies in the north half.
+columns in the south half, the index macro on top of the east column, and
+the logic, the elastic buffer and the L1 copies in the north half.
 
 The specification is `doc/specification.rst`, the port and register view
 `doc/interface.rst`, the pad list `doc/pinout.rst`, and the review table
@@ -22,59 +22,62 @@ The specification is `doc/specification.rst`, the port and register view
 
 ## Targets
 
-Release 1.0 is run `release1`: `make THREADS=6 signoff` from a clean clone
-of commit b666e6d with an empty `build/`. Figures are at the slow corner
-(1.08 V, 125 C) unless stated, and every one comes from that run: the
-sign-off figures from its `signoff run` (written to `runs/signoff.csv`),
-the others from the project's checks on the same files. Its record is
-`runs/release1.rst`.
+Release 1.1 is run `release2`: `make THREADS=6 gds` from a clean clone of
+commit 0c9c2aa with an empty `build/`, then `make THREADS=6 signoff` in the
+same folder after a checkout of commit 45d8a95, which changed only
+`signoff/pending`, so that no stage ran again. Figures are at the slow
+corner (1.08 V, 125 C) unless stated, and every one comes from that run:
+the sign-off figures from its `signoff run` (written to
+`runs/signoff.csv`), the others from the project's checks on the same
+files. Its record is `runs/release2.rst`; release 1.0 was run `release1`
+(`runs/release1.rst`).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock, every mode and corner | setup and hold met at 8.413 ns | setup -2.047 ns (231 endpoints, drivers into long routed nets across the index row); hold -0.162 ns (3 endpoints); shift: scan_out1 -1.097 ns, hold -0.248 ns | sign-off slack |
+| Core clock, every mode and corner | setup and hold met at 8.413 ns | setup +0.117 ns, hold +0.052 ns (fast corner); shift setup +0.197 ns, hold +0.052 ns | sign-off slack |
 | TS input throughput | 1000 bytes per 1000 ts_clk | 1000 | sign-off bench, run `throughput` |
 | Compare to tx_p1 | 6 core cycles | 4 cycles on the RTL | `checks/p1_latency` |
-| Clock insertion delay | 3.5 ns from the pad | 3.599 ns | `checks/clock_tree.tcl` |
-| Clock skew | 0.6 ns | 0.708 ns | as above |
-| Clock-pin slew, typical | 150 ps | 178 ps on 78 jtag_tck pins | sign-off clocks |
-| Port-register skew | 2% of the period or 300 ps (3% or 500 ps with macros) | ts_clk met; scan_clk 1.99 ns (limit 1.2) | sign-off clocks |
+| Clock insertion delay | 3.5 ns from the pad | 3.040 ns | `checks/clock_tree.tcl` |
+| Clock skew | 0.6 ns | 0.499 ns over 5,061 sinks | as above |
+| Clock-pin slew, typical | 150 ps | 180.5 ps on 23 core_clk pins behind 1x gates with 8 loads | sign-off clocks |
+| Port-register skew | 2% of the period or 300 ps (3% or 500 ps with macros) | core_clk, ts_clk and jtag_tck met; scan_clk 1.573 ns (limit 1.2) | sign-off clocks |
 | Die area | 7,210,000 µm² | 7,182,400 µm² (2,680 µm square) | sign-off goals |
-| Utilization | 56% starting | 56.2% starting, 60.6% final | `checks/utilization.tcl` |
-| Static IR drop per rail | 1.6% at full load, 2% at 1.25 times | 0.06% and 0.06% at sign-off's workload; at 1.25 times full load from the four VDD and four VSS pads 0.38% VDD, 0.36% VSS, worst near (1263, 1554) µm | sign-off ir, `checks/ir_map.py`, `checks/ir_handoff` |
+| Utilization | 56% starting | 56.3% starting, 60.5% final | `checks/utilization.tcl` |
+| Static IR drop per rail | 1.6% at full load, 2% at 1.25 times | 0.051% VDD and 0.045% VSS at sign-off's workload; at 1.25 times full load (3.68 mW) from the four VDD and four VSS pads 0.42% VDD, 0.23% VSS, worst near (1673, 1841) µm | sign-off ir, `checks/ir_map.py`, `checks/ir_handoff` |
 | TopMetal2 spacing | 5 µm beside lines over 5 µm wide | closest 5.00 µm, no pair under | `checks/tm2_spacing.py` |
 | Scan shift, both chains | every bit through | 2,785 bits through each chain | `checks/scan_shift` |
-| Idle power / full load | 15% | 49.6% (1.62 of 3.27 mW) | `checks/power_ratios` |
-| Partial power / full load | 40% | 65.8% (2.15 of 3.27 mW) | as above |
+| Idle power / full load | 15% | 46.6% (1.35 of 2.90 mW) | `checks/power_ratios` |
+| Partial power / full load | 40% | 63.8% (1.85 of 2.90 mW) | as above |
 | Flops behind clock gates | 90% | 99.5% (5,502 of 5,529) | `checks/gated_flops.tcl` |
 | SRAM enables in idle | none | none in 109,673 idle cycles | `checks/power_ratios` |
-| Every clock pin running in idle has a reason | all | 281 of 281 | `checks/idle_sinks.py` |
+| Every clock pin running in idle has a reason | all | 290 of 290 | `checks/idle_sinks.py` |
 | Status outputs straight from registers | no logic after the register | all six | `checks/status_outputs.tcl` |
 | Memory BIST on the final netlist | all 12 macros pass | pass (gatesim, 24 of 24 items) | sign-off gatesim |
-| DRC, LVS, antennas | clean | clean, GatPoly and Activ densities met | sign-off |
+| DRC, LVS, antennas, electrical | clean | clean; no slew, capacitance or fanout miss | sign-off |
 
-The design is not signed off. The sign-off that `make signoff` ran ended in
-SIGNOFF FAIL only because the pending list still held the GatPoly row of
-run `flow5`, which the new fill had cleared; run again on the same files
-with the list brought up to date, it ended in SIGNOFF OPEN with 25 checks
-passing (`runs/release1.rst`). What is open, each item a row of
-`signoff/pending` with its figure and cause:
+The design is not signed off. The sign-off of `release2` ended in SIGNOFF
+OPEN with 27 checks passing and two open on their rows of
+`signoff/pending`, and the project's power check fails:
 
-- sign-off slack: the setup, hold and shift misses of the table. The routed
-  extraction of `release1` read 2 ns worse than its repaired global route,
-  where run `flow5` lost 0.24 ns, on nets that cross the index macro's row.
-- sign-off clocks: the jtag_tck clock-pin slew and the scan_clk port skew
-  of the table.
-- sign-off electrical: the index macro's `A_DOUT` load, up to 463 fF
-  against 64 fF (37 pins), whose capture registers stand away from its
-  pins, and slew on 118 pins.
+- sign-off clocks: the clock-pin slew and the scan_clk port skew of the
+  table. The slew is that of a 1x register-bank gate (the kit's only clock
+  gate) driving 8 registers over about 110 µm of wire. In shift mode the ts
+  registers run on scan_clk through the ts clock multiplexer and stand
+  about 1.6 ns earlier than the core registers, which the port skew counts
+  together. Gates held to 50 µm when they drive more than 4 registers (run
+  `flow11`) met the slew, but raised the scan_clk port skew to 1.906 ns and
+  left one bank input 27 ps over its slew limit; that change was not kept
+  (`runs/flow9.rst`).
 - sign-off routing, a `tool:` row: `signoff` counts the 44 port pins, which
   lie on the bond pads' TopMetal2, as nets above the Metal5 routing limit.
-  Tried again on signoff 1.6d; the figures `wire_length_TopMetal1_um` and
-  `wire_length_TopMetal2_um`, both 0, and the routing-layer setting that
-  `flow/check_floorplan.tcl` holds stand in for it.
-- the project's own power ratios and clock tree of the table. Idle power is
-  bounded by the always-open clock branch and the trunk (0.80 of 1.62 mW)
-  and the delay cells of the balance (0.33 mW).
+  Run again on signoff 1.6d with the same result; the figures
+  `wire_length_TopMetal1_um` and `wire_length_TopMetal2_um`, both 0, and the
+  routing-layer setting that `flow/check_floorplan.tcl` holds stand in for
+  it.
+- the project's power ratios of the table. Of the 1.35 mW in idle, the
+  always-open branch behind `u_cg_free` draws 0.55 mW, the ungated
+  core_clk network 0.13 mW and the delay cells of the balance 0.24 mW
+  (`runs/release2-power.rst`).
 
 The design is a single flat level, so sign-off timing is flat.
 
@@ -83,9 +86,9 @@ The design is a single flat level, so sign-off timing is flat.
 `NUM_PLP` is 16. Trial synthesis counted 22,738 standard cells at 8 PLP
 contexts and 26,814 at 16, about 420 a context, so 16 (the top of the
 accepted range of 4 to 16) comes nearest the planned 31,000 (run
-`place-np8`). The placed netlist of run `release1` has 32,213 cells with
-scan flip-flops (592,569 µm²), besides 64 pads and 12 macros, and the
-routed layout 41,986 (758,263 µm²).
+`place-np8`). The placed netlist of run `release2` has 32,498 cells with
+scan flip-flops (595,824 µm²), besides 64 pads and 12 macros, and the
+routed layout 42,124 (754,823 µm²).
 
 ## RTL
 
@@ -112,18 +115,22 @@ placed database, and the floorplan check.
 tree, shift-mode repair, routing, the ECO, a hold ECO under the shift
 constraints, the final stage and the GDS with seal ring and fill, runs
 `signoff run` on it, and then every project check (`make -k checks`). Each
-stage reruns when the content of its inputs changes. In run `release1` synthesis to the GDS took about 1.1 hours on 6 threads,
-sign-off about 60 minutes on 6 and the project's checks about 25 minutes.
+stage reruns when the content of its inputs changes. In run `release2`
+synthesis to the GDS took about an hour on 6 threads (8 for routing),
+beside other runs, sign-off about 62 minutes on 6 and the project's checks
+about 20 minutes.
 
 `make views` puts the hand-off views of the final layout in `build/views`
 and reads each back with its tool. They are the GDS with seal ring and fill,
 the LEF abstract, the netlist, a Liberty model of the functional mode for
 each corner, the SDC of each mode, and one SPEF that serves all three
-corners, because the kit's extraction rules hold a single model.
+corners, because the kit's extraction rules hold a single nominal model: it
+is read with its capacitance scaled by 1.12 at the slow corner and 0.88 at
+the fast one, as sign-off and the flow read it.
 `build/views/manifest.txt` gives each file's source, size and SHA-256.
 `make pinout` writes `doc/pinout.rst` from the final database. After the
 checks, `make power-table` writes the power of the three workloads by unit
-and clock group (`runs/release1-power.rst` for the release run), and
+and clock group (`runs/release2-power.rst` for the release run), and
 `make ir-handoff` draws the static IR drop at 1.25 times full load from the
 four VDD and four VSS pads.
 
