@@ -118,6 +118,12 @@ network 126 uW, the ts_clk network 38 uW and the delay cells of the balance
 The power check reads the flow's nominal SPEF at both corners, without the
 1.12 scaling at the slow corner.
 
+``make views`` then built the hand-off views of ``release2`` and read each
+back (``checks/check_views``): "PASS check_views: 10 views read back, 3
+corners by 3 modes in OpenSTA". ``make pinout`` wrote ``doc/pinout.rst``
+from its database; only the run name in its header changed, the pads being
+where ``release1`` had them.
+
 4 Still open
 ============
 
