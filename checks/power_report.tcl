@@ -50,11 +50,21 @@ foreach net [$block getNets] {
   }
 }
 
-# The flow writes its SPEF from the kit's one extraction rule file, so the
-# same parasitics serve every corner
+# The flow writes its SPEF from the kit's one extraction rule file, and
+# beside it one file for the slow and one for the fast corner with the
+# capacitance scaled as sign-off scales it (flow/parasitics.tcl). The
+# corner's own file is read; the typical corner reads the extraction as
+# it is.
 if {$spef_file ne ""} {
+  source flow/parasitics.tcl
+  if {[dict exists $corner_cap_scale $corner]} {
+    set spef_file [corner_spef $spef_file $corner]
+    if {![file exists $spef_file]} { fail "cannot run, $spef_file is missing" }
+    set parasitics "read from $spef_file, capacitance scaled by [dict get $corner_cap_scale $corner] for the $corner corner"
+  } else {
+    set parasitics "read from $spef_file, as extracted"
+  }
   read_spef $spef_file
-  set parasitics "read from $spef_file, the same at every corner"
   sta::with_output_to_variable annotation { report_parasitic_annotation }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail "cannot run, no parasitic annotation count after reading $spef_file"

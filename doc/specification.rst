@@ -600,13 +600,31 @@ The tree is built in the following order.
    leaf wider than 250 µm, is split.
 #. Delay cells below the gates bring every rising-edge ``core_clk`` sink to
    within 0.4 ns of the latest, first on placement estimates and again on the
-   global route's parasitics. No delay cell stands on the trunk.
+   global route's parasitics. The delay is shared as high in each branch as
+   it can be: level by level from the branch's 16x buffer down, a tree cell
+   whose latest sink lies more than 0.15 ns under the aim (0.2 ns under the
+   latest sink of the tree) waits on one chain in front of it, and only the
+   sinks still early after that get cells of their own. No delay cell stands
+   on the trunk.
+#. The ts input registers on the ``ts_clk`` root (the ``ts_valid`` input
+   register, the ``ts_rx`` gate's enable flip-flop and the data registers
+   behind the TS data gate) wait on delay cells for the median latency of
+   the ``ts_rx`` gate's sinks, so that the ts port registers lie together.
+#. In shift mode the ts registers take the scan clock from the clk pad
+   through the ts clock multiplexer. Its scan input waits on delay cells, so
+   that the ts registers' median latency on ``scan_clk`` meets the median of
+   the ``core_clk`` sinks; in functional mode ``scan_mode`` holds that input
+   off.
 #. On the routed extraction, a clock ECO replaces the delay cell in front of
    the latest sinks by a buffer, where no sink below it would fall under the
    earliest.
+#. In the same ECO, each register-bank gate with a clock pin over 0.20 ns of
+   slew at the slow corner (about 130 ps at typical, against sign-off's
+   150 ps) hands the farther half of its loads to a copy of itself at their
+   centre.
 #. A second ECO on the routed extraction repairs hold under the shift
    constraints, where the ts registers run on scan_clk and the paths between
-   them and the core registers cross the 2 ns between the two trees'
+   them and the core registers cross the difference between the two trees'
    latencies.
 
 Clock nets are routed on Metal3 to Metal5. The figures of the tree as built

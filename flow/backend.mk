@@ -115,7 +115,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final_gds.stamp
 # ---------------------------------------------------------------
 
 # One corner a session, so that no view takes another corner's delays
-$(FLOW_BUILD)/otsego_chip_%.lib: flow/views.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/otsego_chip_%.lib: flow/views.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/final.odb
 	$(FLOW_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/views.tcl
 
 # ---------------------------------------------------------------

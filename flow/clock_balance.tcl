@@ -18,6 +18,21 @@ proc pin_location {pin} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# A pin's place, for cutting groups of pins by place
+proc point_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+  return [list $x $y $iterm]
+}
+
+# Width and height of the box round a list of points
+proc spread {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
 # Clock pins of core_clk registers and macros, with their latency. The
 # ts registers also reach core_clk through the ts clock multiplexer, so
 # each pin is taken only where the timer sees core_clk on it. The tx_clk
@@ -155,34 +170,78 @@ proc tree_sinks {cell} {
   return $sinks
 }
 
-# A whole tree that is early, such as the ungated registers and macros
-# behind the root buffer, waits on one chain of delay cells in front of
-# its top buffer rather than on cells at each of its sinks, which saves
-# their power. The chain brings the tree's latest sink to the aim.
-proc delay_tree {cell ceiling aim} {
-  set latencies [sink_latencies]
-  set latest {}
-  foreach pin [tree_sinks $cell] {
-    if {[dict exists $latencies $pin]} { lappend latest [dict get $latencies $pin] }
+# Tree cells driven by a cell: buffers, inverters and delay cells. Bank
+# gates end the walk, since delay after a gate runs only while it is open.
+proc tree_children {cell} {
+  set children {}
+  set output [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set load_cell [get_cells -of_objects $load]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $load_cell ref_name]]} {
+      lappend children [get_full_name $load_cell]
+    }
   }
-  if {![llength $latest]} { return 0 }
-  set deficit [expr {$ceiling - $aim - [tcl::mathfunc::max {*}$latest]}]
-  set location [lmap value [[sta::sta_to_db_inst [get_cells $cell]] getLocation] {ord::dbu_to_microns $value}]
-  set loads [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+  return $children
+}
+
+# A chain of delay cells in front of LOADS for about DEFICIT ns at the slow
+# corner: 0.62 ns a delay cell, 0.12 ns a 2x buffer. Returns the count.
+proc delay_chain {loads location deficit} {
   set added 0
-  while {$deficit > 0.62} {
-    set delay [insert_driver sg13g2_dlygate4sd3_1 $loads $location clock_delay]
-    set loads [get_pins $delay/A]
+  while {$deficit > 0.5} {
+    set cell [insert_driver sg13g2_dlygate4sd3_1 $loads $location clock_delay]
+    set loads [get_pins $cell/A]
     set deficit [expr {$deficit - 0.62}]
     incr added
   }
-  while {$deficit > 0.2} {
-    set delay [insert_driver sg13g2_buf_8 $loads $location clock_delay]
-    set loads [get_pins $delay/A]
-    set deficit [expr {$deficit - 0.16}]
+  while {$deficit > 0.1} {
+    set cell [insert_driver sg13g2_buf_2 $loads $location clock_delay]
+    set loads [get_pins $cell/A]
+    set deficit [expr {$deficit - 0.12}]
     incr added
   }
   return $added
+}
+
+# Delay is shared as high in each tree as it can be. Level by level from
+# the unit buffers down, a tree cell whose latest sink lies more than
+# 0.15 ns under the aim waits on one chain in front of it that brings that
+# sink to the aim. The sinks still early after that get their own cells
+# from balance_sinks. Run release2 put 2,969 delay cells at the sinks,
+# each early sink or batch of sinks a chain of its own, and the always-open
+# branch alone held 240 of them, 0.23 mW in idle: its sinks lay 0.5 to
+# 0.9 ns under the aim, and the tx_clk divider at the east edge, its latest
+# sink, kept the one chain in front of the whole branch short.
+proc delay_levels {tops ceiling aim estimate} {
+  set total 0
+  set level $tops
+  for {set depth 0} {$depth < 16 && [llength $level]} {incr depth} {
+    set latencies [sink_latencies]
+    set next {}
+    set added 0
+    foreach cell $level {
+      set latest {}
+      foreach pin [tree_sinks $cell] {
+        if {[dict exists $latencies $pin]} { lappend latest [dict get $latencies $pin] }
+      }
+      if {[llength $latest]} {
+        set deficit [expr {$ceiling - $aim - [tcl::mathfunc::max {*}$latest]}]
+        if {$deficit > 0.15} {
+          set location [lmap value [[sta::sta_to_db_inst [get_cells $cell]] getLocation] {ord::dbu_to_microns $value}]
+          incr added [delay_chain [get_pins -of_objects [get_cells $cell] -filter "direction == input"] $location $deficit]
+        }
+      }
+      lappend next {*}[tree_children $cell]
+    }
+    puts [format "latency balance level %d: %d tree cells, %d delay cells added" $depth [llength $level] $added]
+    incr total $added
+    if {$added} {
+      detailed_placement
+      {*}$estimate
+    }
+    set level $next
+  }
+  return $total
 }
 
 # A clock net over the fanout limit, or a leaf net whose registers spread

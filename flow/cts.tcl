@@ -209,19 +209,6 @@ set free_bank_span 250
 # within the span below, and each cluster gets a copy of the gate at its
 # centre, which drives it directly. New copies are made where the family
 # has too few.
-proc point_of {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-  return [list $x $y $iterm]
-}
-
-proc spread {points} {
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
 proc cut_points {points limit {count 8}} {
   lassign [spread $points] dx dy
   if {[llength $points] <= $count && ($dx + $dy <= $limit || [llength $points] == 1)} { return [list $points] }
@@ -434,65 +421,125 @@ write_db $build_dir/cts_built.odb
 # ---------------------------------------------------------------
 
 # The tree builder balances each tree alone, so the small units see their
-# clock early. A whole early unit tree waits on a chain in front of its top
-# buffer, and the sinks still early get cells of their own. All of them
-# stand below the gates, none on the trunk or at the root.
+# clock early. Delay is shared as high in each unit's tree as it can be
+# (delay_levels), and the sinks still early get cells of their own. All of
+# them stand below the gates, none on the trunk or at the root.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set balance_ceiling [latest_sink]
 set balance_window  0.40
 set balance_aim     0.20
-set tree_delays 0
-foreach top $unit_buffers {
-  incr tree_delays [delay_tree $top $balance_ceiling $balance_aim]
-}
-detailed_placement
-puts "latency balance: ceiling [format %.3f $balance_ceiling] ns, $tree_delays delay cells in front of whole unit trees"
+set tree_delays [delay_levels $unit_buffers $balance_ceiling $balance_aim {estimate_parasitics -placement}]
+puts "latency balance: ceiling [format %.3f $balance_ceiling] ns, $tree_delays delay cells in front of tree cells"
 balance_sinks $balance_ceiling $balance_window $balance_aim {estimate_parasitics -placement}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clock_delay* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
-# The ts_rx gate's enable flip-flop is a port register, its D from the
-# ts_valid pad, and it takes ts_clk beside the gate, ahead of the tree
-# below it: run flow5's sign-off read it 1.65 ns before the mean of the ts
-# port registers (limit 1.11 ns), and 1.77 ns on scan_clk in shift mode.
-# Its clock pin waits on delay cells for the median latency of the gate's
-# sinks, which leaves the gate's enable most of a ts_clk period.
+# The ts input registers that take ts_clk on the root, ahead of the tree
+# below the ts_rx gate, are port registers. Run flow5's sign-off read the
+# ts_rx gate's enable flip-flop, its D from the ts_valid pad, 1.65 ns
+# before the mean of the ts port registers (limit 1.11 ns), and run
+# release2's read the ts_valid input register in_valid 0.88 ns before it
+# and 1.57 ns before the mean on scan_clk in shift mode (limit 1.2 ns).
+# Every register whose data input the ts_valid, ts_sync or ts_data pads
+# drive through buffers alone, and whose clock pin lies more than 0.5 ns
+# before the median latency of the ts_rx gate's sinks, waits on delay
+# cells for that median, one chain for the early pins of each clock net.
+# The gate's enable keeps most of a ts_clk period.
 proc median {values} {
   set values [lsort -real $values]
   return [lindex $values [expr {[llength $values] / 2}]]
 }
-set ts_enable_clock [get_pins u_core.ts_rx_gate_open*/CLK]
-if {[llength $ts_enable_clock] != 1} { error "expected one ts_rx gate enable flip-flop" }
+proc pad_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+      lappend found {*}[pad_registers [[$inst findITerm X] getNet]]
+    } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
 set ts_latencies {}
 foreach pin [tree_sinks u_core.u_cg_ts_rx.u_cell] {
   lappend ts_latencies [get_property [get_pins $pin] arrival_max_rise]
 }
-set ts_shortfall [expr {[median $ts_latencies] - [get_property $ts_enable_clock arrival_max_rise]}]
-set location [pin_location $ts_enable_clock]
-set loads $ts_enable_clock
-set ts_delays 0
-set remaining $ts_shortfall
-while {$remaining > 0.5} {
-  set cell [insert_driver sg13g2_dlygate4sd3_1 $loads $location clock_delay_ts]
-  set loads [get_pins $cell/A]
-  set remaining [expr {$remaining - 0.62}]
-  incr ts_delays
+set ts_median [median $ts_latencies]
+set ts_port_clocks {}
+foreach port [$block getBTerms] {
+  if {![regexp {^ts_(valid|sync|data)} [$port getName]]} continue
+  foreach iterm [[$port getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {![[$pad getMaster] isPad]} continue
+    foreach register [pad_registers [[$pad findITerm p2c] getNet]] {
+      set clock_pin [get_pins [$register getName]/CLK]
+      if {[get_property $clock_pin arrival_max_rise] < $ts_median - 0.5} { lappend ts_port_clocks $clock_pin }
+    }
+  }
 }
-while {$remaining > 0.1} {
-  set cell [insert_driver sg13g2_buf_2 $loads $location clock_delay_ts]
-  set loads [get_pins $cell/A]
-  set remaining [expr {$remaining - 0.12}]
-  incr ts_delays
+set ts_port_clocks [lsort -unique $ts_port_clocks]
+if {![llength $ts_port_clocks]} { error "found no early ts input register" }
+set ts_earliest [tcl::mathfunc::min {*}[lmap pin $ts_port_clocks {get_property $pin arrival_max_rise}]]
+set ts_nets [dict create]
+foreach pin $ts_port_clocks {
+  dict lappend ts_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set ts_delays 0
+dict for {net pins} $ts_nets {
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  incr ts_delays [delay_chain $pins $location [expr {$ts_median - $latest}]]
 }
 detailed_placement
 estimate_parasitics -placement
-puts [format "ts_rx gate enable: %.3f ns before the median of the gate's %d sinks, %d delay cells, now %.3f ns" \
-  $ts_shortfall [llength $ts_latencies] $ts_delays [expr {[median $ts_latencies] - [get_property $ts_enable_clock arrival_max_rise]}]]
+puts [format "ts input registers: %d clock pins on %d nets, earliest %.3f ns before the median of the ts_rx gate's %d sinks, %d delay cells, now %.3f ns" \
+  [llength $ts_port_clocks] [dict size $ts_nets] [expr {$ts_median - $ts_earliest}] [llength $ts_latencies] $ts_delays \
+  [expr {$ts_median - [tcl::mathfunc::min {*}[lmap pin $ts_port_clocks {get_property $pin arrival_max_rise}]]}]]
 foreach inst [$block getInsts] {
-  if {[string match clock_delay_ts* [$inst getName]]} { $inst setPlacementStatus FIRM }
+  if {[string match clock_delay* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
+# In shift mode the ts registers take the scan clock from the clk pad
+# through the ts clock multiplexer, whose scan input hangs on the root
+# buffer there. Run release2's sign-off read the ts input register
+# in_valid at 1.31 ns on scan_clk against a mean of 2.88 ns over the
+# port registers (limit 1.2 ns from the mean). The scan input waits on
+# delay cells, so that the ts registers' median latency in shift mode,
+# the scan input's arrival plus the ts tree behind the multiplexer, meets
+# the median of the core_clk sinks. In functional mode the input is held
+# off by scan_mode and the cells run idle with core_clk.
+set ts_mux [get_cells u_core.u_ts_clock_mux.u_cell]
+if {[llength $ts_mux] != 1} { error "expected one ts clock multiplexer" }
+set scan_input [get_pins u_core.u_ts_clock_mux.u_cell/A1]
+set ts_input   [get_pins u_core.u_ts_clock_mux.u_cell/A0]
+if {"core_clk" ni [lmap clock [get_property $scan_input clocks] {get_name $clock}]} {
+  error "the ts clock multiplexer's A1 input is not on core_clk"
+}
+set ts_sinks {}
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock ts_clk] {
+  set latency [get_property $pin arrival_max_rise]
+  if {$latency ne ""} { lappend ts_sinks $latency }
+}
+if {[llength $ts_sinks] < 100} { error "found only [llength $ts_sinks] ts_clk register clock pins with a latency" }
+set ts_tree [expr {[median $ts_sinks] - [get_property $ts_input arrival_max_rise]}]
+set shift_median [expr {[get_property $scan_input arrival_max_rise] + $ts_tree}]
+set core_median [median [dict values [sink_latencies]]]
+set shift_shortfall [expr {$core_median - $shift_median}]
+set shift_delays [delay_chain $scan_input [pin_location $scan_input] $shift_shortfall]
+detailed_placement
+estimate_parasitics -placement
+puts [format "ts registers in shift mode: median %.3f ns against %.3f ns of the core_clk sinks, %d delay cells at the scan input, now %.3f ns" \
+  $shift_median $core_median $shift_delays [expr {[get_property $scan_input arrival_max_rise] + $ts_tree}]]
+foreach inst [$block getInsts] {
+  if {[string match clock_delay* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
 # Port budgets follow the built tree, so the constraints are read again

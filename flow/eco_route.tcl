@@ -15,7 +15,7 @@ proc eco_begin {} {
 }
 
 # After the edits. Cells that stay put keep their wires: every cell is
-# locked through the legalization but the new and resized ones, and each
+# locked through the legalization but the new, resized and moved ones, and each
 # net of a cell that moved loses its wires, so that the router takes it
 # again. Then fill, detailed routing and up to two rounds of antenna
 # repair, reports named after PREFIX.
@@ -26,6 +26,7 @@ proc eco_end {locations fill_cells reports prefix} {
     set name [$inst getName]
     if {![dict exists $locations $name]} continue
     if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[lindex [dict get $locations $name] 0] ne [$inst getLocation]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst

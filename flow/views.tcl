@@ -18,7 +18,15 @@ foreach sdc $sdc_files {
   read_sdc [file join $project_dir $sdc]
 }
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+# The slow and fast corners read the extraction with their capacitance
+# scale (parasitics.tcl), as sign-off does; the typical corner reads it
+# as extracted
+source [file join [file dirname [info script]] parasitics.tcl]
+if {[dict exists $corner_cap_scale $corner]} {
+  read_spef [corner_spef $build_dir/final.spef $corner]
+} else {
+  read_spef $build_dir/final.spef
+}
 
 set reports $build_dir/reports
 file mkdir $reports
