@@ -99,7 +99,11 @@ write_timing_summary $reports/route_global_summary.txt "global route, before rep
 
 # The placement estimate misses the clock wires' detours around the
 # macros and through the spine, so early sinks are delayed again on the
-# global route's parasitics, each round routing the new cells first
+# global route's parasitics, each round routing the new cells first. As in
+# the clock stage, the delay goes as high in each branch as it can
+# (delay_levels) before the sinks still early get cells of their own: run
+# flow12 added 1,479 cells here at the sinks, against 390 in its clock
+# stage.
 proc route_estimate {} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
@@ -112,7 +116,13 @@ set balance_ceiling [latest_sink]
 # The legalizer that places each inserted cell starts with a placement
 detailed_placement
 global_route -start_incremental
-set added [balance_sinks $balance_ceiling 0.40 0.20 route_estimate]
+set unit_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clock_unit* [$inst getName]]} { lappend unit_buffers [$inst getName] }
+}
+if {[llength $unit_buffers] < 8} { error "expected a 16x buffer behind each level 1 gate, found [llength $unit_buffers]" }
+set added [delay_levels $unit_buffers $balance_ceiling 0.20 route_estimate]
+incr added [balance_sinks $balance_ceiling 0.40 0.20 route_estimate]
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 foreach inst [$block getInsts] {
