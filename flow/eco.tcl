@@ -165,6 +165,19 @@ proc split_slow_gates {gates} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    # The copy adds a load to the enable and test-enable nets. Where that
+    # takes a net over the fanout limit of 8 (run flow12's sign-off: 3 nets
+    # at 9), a 2x buffer beside the two gates drives both their pins.
+    foreach pin {GATE SCE} {
+      set fanout 0
+      foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { incr fanout }
+      }
+      if {$fanout > 8} {
+        insert_driver sg13g2_buf_2 [get_pins [list [$inst getName]/$pin $name/$pin]] \
+          [pin_location [get_pins [$inst getName]/$pin]] eco_fanout
+      }
+    }
     puts [format "clock-pin slew: %s, %.3f ns on %d loads, %d moved to %s" [$inst getName] $worst [llength $loads] [llength $far] $name]
     incr split
   }
