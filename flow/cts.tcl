@@ -444,7 +444,7 @@ foreach inst [$block getInsts] {
 # release2's read the ts_valid input register in_valid 0.88 ns before it
 # and 1.57 ns before the mean on scan_clk in shift mode (limit 1.2 ns).
 # Every register whose data input the ts_valid, ts_sync or ts_data pads
-# drive through buffers alone, and whose clock pin lies more than 0.5 ns
+# reach through logic, and whose clock pin lies more than 0.5 ns
 # before the median latency of the ts_rx gate's sinks, waits on delay
 # cells for that median, one chain for the early pins of each clock net.
 # The gate's enable keeps most of a ts_clk period.
@@ -452,19 +452,33 @@ proc median {values} {
   set values [lsort -real $values]
   return [lindex $values [expr {[llength $values] / 2}]]
 }
+# Registers whose data input a net reaches through logic: a breadth-first
+# walk over the inputs of combinational cells, ending at register, latch,
+# clock gate, pad and macro pins
 proc pad_registers {net} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_} $master]} {
-      lappend found {*}[pad_registers [[$inst findITerm X] getNet]]
-    } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found $inst
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[regexp {^sg13g2_s?df} $name]} {
+        if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+      } elseif {![$master isPad] && ![$master isBlock] && ![regexp {^sg13g2_(dl[hl]|s?lgcp|antenna|tie)} $name]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+        }
+      }
     }
   }
-  return $found
+  return [lsort -unique $found]
 }
 set ts_latencies {}
 foreach pin [tree_sinks u_core.u_cg_ts_rx.u_cell] {

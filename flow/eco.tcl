@@ -98,97 +98,12 @@ proc rising_latencies {} {
   return $latencies
 }
 
-# Sign-off holds the slew at every register clock pin to 150 ps at the
-# typical corner, a limit that the SDC does not state. Run release2 read
-# 180 ps there on 23 pins behind three 1x register-bank gates, each with
-# 8 loads on about 110 um of wire (the index head, two banks' address
-# registers); the same pins read 0.27 to 0.28 ns at the slow corner, 1.55
-# times as much. On the extraction, each bank gate with a load over
-# 0.20 ns at the slow corner hands the half of its loads that lies
-# farther along the longer side of their spread to a copy of itself at
-# that half's centre, and moves to the other half's centre. The old net
-# loses its wires, and eco_end routes both gates' nets.
-proc slow_gates {limit} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-    if {[string match u_core.u_cg_*.u_cell [$inst getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set loads 0
-    set worst 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      incr loads
-      set slew [get_property [get_pins [$iterm getName]] slew_max]
-      if {$slew eq ""} { error "no slew at [$iterm getName]" }
-      set worst [expr {max($worst, $slew)}]
-    }
-    if {$worst > $limit && $loads >= 2} { lappend found [list $inst $worst] }
-  }
-  return $found
-}
-
-proc split_slow_gates {gates} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach item $gates {
-    lassign $item inst worst
-    set net [[$inst findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    set points [lmap iterm $loads {point_of $iterm}]
-    lassign [spread $points] dx dy
-    set points [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
-    set near [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
-    set far  [lrange $points [expr {[llength $points] / 2}] end]
-    set name [$inst getName]_slew$split
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach pin {GATE CLK SCE} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set copy_net [odb::dbNet_create $block ${name}_clk]
-    $copy_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_net
-    foreach point $far {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    foreach gate [list $inst $copy] half [list $near $far] {
-      set xs [lmap point $half {lindex $point 0}]
-      set ys [lmap point $half {lindex $point 1}]
-      $gate setPlacementStatus PLACED
-      $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    # The copy adds a load to the enable and test-enable nets. Where that
-    # takes a net over the fanout limit of 8 (run flow12's sign-off: 3 nets
-    # at 9), a 2x buffer beside the two gates drives both their pins.
-    foreach pin {GATE SCE} {
-      set fanout 0
-      foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { incr fanout }
-      }
-      if {$fanout > 8} {
-        insert_driver sg13g2_buf_2 [get_pins [list [$inst getName]/$pin $name/$pin]] \
-          [pin_location [get_pins [$inst getName]/$pin]] eco_fanout
-      }
-    }
-    puts [format "clock-pin slew: %s, %.3f ns on %d loads, %d moved to %s" [$inst getName] $worst [llength $loads] [llength $far] $name]
-    incr split
-  }
-  return $split
-}
 set clock_top    3.45
 set clock_window 0.55
 write_clock_latencies $reports/eco_clock_before.txt
 set values [dict values [rising_latencies]]
 set clock_late [expr {[tcl::mathfunc::max {*}$values] > min($clock_top, [tcl::mathfunc::min {*}$values] + $clock_window)}]
-set slow_gates [slow_gates 0.20]
+set slow_clock_nets [dict size [clock_slew_nets $clock_slew_limit]]
 
 # A database that meets timing is passed on as it is
 set setup_worst 1e9
@@ -199,7 +114,7 @@ foreach scene [get_scenes] {
   set hold_worst  [expr {min($hold_worst, [nanoseconds [sta::worst_slack_scene $object min]])}]
 }
 puts [format "ECO: setup %.3f ns, hold %.3f ns before repair" $setup_worst $hold_worst]
-if {$setup_worst >= 0 && $hold_worst >= 0 && !$clock_late && ![llength $slow_gates]} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && !$clock_late && !$slow_clock_nets} {
   write_db $build_dir/eco.odb
   foreach path [list $build_dir/route.spef {*}[lmap corner {slow fast} {corner_spef $build_dir/route.spef $corner}]] {
     file copy -force $path [file join [file dirname $path] [string map {route eco} [file tail $path]]]
@@ -304,9 +219,9 @@ write_clock_latencies $reports/eco_clock_after.txt
 # Clock-pin slew
 # ---------------------------------------------------------------
 
-# Bank gates over the slew limit, found before the repair (slow_gates),
-# each hand half their loads to a copy of themselves
-puts "clock-pin slew: [split_slow_gates $slow_gates] bank gates split"
+# Each clock pin over the slew limit of clock_slew_nets is mended at its
+# net (mend_clock_slew in eco_route.tcl)
+mend_clock_slew $clock_slew_limit
 
 # ---------------------------------------------------------------
 # Slew and load on the extraction

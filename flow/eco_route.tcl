@@ -139,3 +139,114 @@ proc mend_limits {} {
   puts "slew and load: [llength $violators] pins over, $upsized buffers made larger, $buffered buffers added"
   return [list [llength $violators] $upsized $buffered]
 }
+
+# ---------------------------------------------------------------
+# Clock-pin slew on the extraction
+# ---------------------------------------------------------------
+
+# Sign-off holds the slew at every register clock pin to 150 ps at the
+# typical corner, a limit that the SDC does not state. Run release2 read
+# 180 ps there on 23 pins behind three 1x register-bank gates with 8 loads
+# on about 110 um of wire, and run flow12, whose ECO split gates over
+# 0.20 ns at the slow corner, still read 272 ps on five macro control
+# registers on a long leaf net of an 8x tree buffer, and 153 ps behind a
+# gate left with 4 loads after its split. The typical slew of those pins
+# was the slow one divided by 1.33 to 1.63, so the limit here, at the slow
+# corner, lies below that range.
+set clock_slew_limit 0.18
+
+# The clock nets with a register clock pin over LIMIT, each with its pins
+# over and their slews
+proc clock_slew_nets {limit} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    dict lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]] [list $pin $slew]
+  }
+  return $nets
+}
+
+# Each such net is mended at its driver. A register-bank gate with two or
+# more loads hands the half of its loads that lies farther along the
+# longer side of their spread to a copy of itself at that half's centre,
+# and moves to the other half's centre; the old net loses its wires, and
+# eco_end routes both gates' nets. Any other driver gets a 4x buffer at
+# the centre of the pins over the limit, which then drives them alone.
+proc mend_clock_slew {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set buffered 0
+  dict for {net pins} [clock_slew_nets $limit] {
+    set worst [tcl::mathfunc::max {*}[lmap item $pins {lindex $item 1}]]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isPad] || [[$driver getMaster] isBlock]} continue
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master] && ![string match u_core.u_cg_*.u_cell [$driver getName]] && [llength $loads] >= 2} {
+      split_clock_gate $driver $loads
+      puts [format "clock-pin slew: %s, %.3f ns on %d loads, split" [$driver getName] $worst [llength $loads]]
+      incr split
+    } else {
+      set over [lmap item $pins {lindex $item 0}]
+      set xs [lmap pin $over {lindex [pin_location $pin] 0}]
+      set ys [lmap pin $over {lindex [pin_location $pin] 1}]
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      insert_driver sg13g2_buf_4 $over $location eco_clock_slew
+      puts [format "clock-pin slew: %s, %.3f ns on %d of %d loads, buffered" [$driver getName] $worst [llength $over] [llength $loads]]
+      incr buffered
+    }
+  }
+  puts "clock-pin slew: $split bank gates split, $buffered buffers added"
+  return [expr {$split + $buffered}]
+}
+
+proc split_clock_gate {gate loads} {
+  set block [ord::get_db_block]
+  set net [[$gate findITerm GCLK] getNet]
+  set points [lmap iterm $loads {point_of $iterm}]
+  lassign [spread $points] dx dy
+  set points [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set near [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
+  set far  [lrange $points [expr {[llength $points] / 2}] end]
+  set index 0
+  while {[$block findInst [$gate getName]_slew$index] ne "NULL"} { incr index }
+  set name [$gate getName]_slew$index
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {GATE CLK SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block ${name}_clk]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach point $far {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach inst [list $gate $copy] half [list $near $far] {
+    set xs [lmap point $half {lindex $point 0}]
+    set ys [lmap point $half {lindex $point 1}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  # The copy adds a load to the enable and test-enable nets. Where that
+  # takes a net over the fanout limit of 8 (run flow12's sign-off: 3 nets
+  # at 9), a 2x buffer beside the two gates drives both their pins.
+  foreach pin {GATE SCE} {
+    set fanout 0
+    foreach iterm [[[$gate findITerm $pin] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr fanout }
+    }
+    if {$fanout > 8} {
+      insert_driver sg13g2_buf_2 [get_pins [list [$gate getName]/$pin $name/$pin]] \
+        [pin_location [get_pins [$gate getName]/$pin]] eco_fanout
+    }
+  }
+  return $name
+}

@@ -17,9 +17,10 @@ set_thread_count $threads
 # repairs them on placement estimates (shift_repair.tcl); run release1's
 # sign-off still found -0.248 ns of shift hold on the routed layout.
 # OpenROAD repairs one mode a session, so this stage follows the ECO.
-# It also mends any pin still over its slew or capacitance limit on the
-# ECO's extraction, since the ECO's own buffers are routed only at its
-# end (run flow9's database: 127 pins over before the ECO, 3 after).
+# It also mends any pin still over its slew or capacitance limit, and any
+# register clock pin over the clock-pin slew limit, on the ECO's
+# extraction, since the ECO's own cells are routed only at its end (run
+# flow9's database: 127 pins over before the ECO, 3 after).
 read_db $build_dir/eco.odb
 define_corners slow fast
 foreach corner {slow fast} {
@@ -48,14 +49,17 @@ foreach scene [get_scenes] {
   set hold_worst [expr {min($hold_worst, [nanoseconds [sta::worst_slack_scene [sta::find_scene $scene] min]])}]
 }
 set limit_pins [llength [limit_violators]]
-puts [format "shift ECO: hold %.3f ns, %d pins over their slew or capacitance limit before repair" $hold_worst $limit_pins]
-if {$hold_worst >= 0 && !$limit_pins} {
+set slow_clock_nets [dict size [clock_slew_nets $clock_slew_limit]]
+puts [format "shift ECO: hold %.3f ns, %d pins over their slew or capacitance limit, %d clock nets over the clock-pin slew limit before repair" \
+  $hold_worst $limit_pins $slow_clock_nets]
+if {$hold_worst >= 0 && !$limit_pins && !$slow_clock_nets} {
   write_db $build_dir/eco_shift.odb
   file copy -force $reports/eco_shift_before_summary.txt $reports/eco_shift_summary.txt
   exit
 }
 
 set locations [eco_begin]
+mend_clock_slew $clock_slew_limit
 mend_limits
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization
 eco_end $locations $fill_cells $reports eco_shift
