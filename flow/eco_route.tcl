@@ -168,11 +168,16 @@ proc clock_slew_nets {limit} {
 }
 
 # Each such net is mended at its driver. A register-bank gate with two or
-# more loads hands the half of its loads that lies farther along the
+# more loads, whose clock net has room for one more load under the fanout
+# limit of 8, hands the half of its loads that lies farther along the
 # longer side of their spread to a copy of itself at that half's centre,
 # and moves to the other half's centre; the old net loses its wires, and
-# eco_end routes both gates' nets. Any other driver gets a 4x buffer at
-# the centre of the pins over the limit, which then drives them alone.
+# eco_end routes both gates' nets. Otherwise the pins over the limit are
+# taken in groups that lie within 60 um of each group's first pin, and
+# each group gets a 4x buffer at its centre that drives it alone. Run
+# release3's first ECO put one buffer midway between two such pins far
+# apart, which then still read 248 ps at typical, and split gates on two
+# clock leaf nets that already had 8 loads.
 proc mend_clock_slew {limit} {
   set block [ord::get_db_block]
   set split 0
@@ -186,22 +191,48 @@ proc mend_clock_slew {limit} {
     }
     if {$driver eq "NULL" || [[$driver getMaster] isPad] || [[$driver getMaster] isBlock]} continue
     set master [[$driver getMaster] getName]
-    if {[string match sg13g2_slgcp_* $master] && ![string match u_core.u_cg_*.u_cell [$driver getName]] && [llength $loads] >= 2} {
+    set parent_loads 0
+    if {[string match sg13g2_slgcp_* $master]} {
+      foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { incr parent_loads }
+      }
+    }
+    if {[string match sg13g2_slgcp_* $master] && ![string match u_core.u_cg_*.u_cell [$driver getName]] && [llength $loads] >= 2 && $parent_loads < 8} {
       split_clock_gate $driver $loads
       puts [format "clock-pin slew: %s, %.3f ns on %d loads, split" [$driver getName] $worst [llength $loads]]
       incr split
     } else {
-      set over [lmap item $pins {lindex $item 0}]
-      set xs [lmap pin $over {lindex [pin_location $pin] 0}]
-      set ys [lmap pin $over {lindex [pin_location $pin] 1}]
-      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-      insert_driver sg13g2_buf_4 $over $location eco_clock_slew
-      puts [format "clock-pin slew: %s, %.3f ns on %d of %d loads, buffered" [$driver getName] $worst [llength $over] [llength $loads]]
-      incr buffered
+      set groups [near_groups [lmap item $pins {lindex $item 0}] 60]
+      foreach over $groups {
+        set xs [lmap pin $over {lindex [pin_location $pin] 0}]
+        set ys [lmap pin $over {lindex [pin_location $pin] 1}]
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        insert_driver sg13g2_buf_4 $over $location eco_clock_slew
+        incr buffered
+      }
+      puts [format "clock-pin slew: %s, %.3f ns on %d of %d loads, %d buffers" [$driver getName] $worst [llength $pins] [llength $loads] [llength $groups]]
     }
   }
   puts "clock-pin slew: $split bank gates split, $buffered buffers added"
   return [expr {$split + $buffered}]
+}
+
+# Pins in groups, each of the pins within SPAN um (Manhattan) of the
+# group's first pin, taken in the order given
+proc near_groups {pins span} {
+  set groups {}
+  while {[llength $pins]} {
+    lassign [pin_location [lindex $pins 0]] x0 y0
+    set group {}
+    set rest {}
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      if {abs($x - $x0) + abs($y - $y0) <= $span} { lappend group $pin } else { lappend rest $pin }
+    }
+    lappend groups $group
+    set pins $rest
+  }
+  return $groups
 }
 
 proc split_clock_gate {gate loads} {
