@@ -46,6 +46,9 @@ and divider                 (utilization 56.3%)                the spine, divide
                                                                is not on top of the east column facing
                                                                north" and "the tx_clk divider is not first
                                                                in chain 1", fail
+power_report.tcl, corner    flow12 final database and its      the extraction copied alone to another folder,
+extraction                  extraction: slow corner read from  without its slow corner file: "cannot run,
+                            the scaled file, tables written    .../x_slow.spef is missing", exit 1
 ==========================  =================================  ====================================================
 
 2 Power ratios

@@ -71,6 +71,11 @@ flow11         cts           +0.244    0.000     +0.078    --        --     731,
 flow11         routed        -0.896    -14.55    -0.002    --        --     804,296
 flow11         ECO           -0.465    -4.660    +0.039    --        --     807,301
 flow11         sign-off      +0.137    --        +0.051    --        --     807,696
+flow12         cts           +0.236    0.000     +0.080    --        --     675,011
+flow12         global route  -0.635    -15.05    -0.083    0         --     679,567
+flow12         routed        -0.926    -7.662    +0.017    --        0      706,838
+flow12         ECO           -0.107    -0.107    +0.028    --        0      711,800
+flow12         sign-off      +0.192    --        +0.050    --        0      711,912
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -86,9 +91,10 @@ covers flow-np16-m4 and drc-fill), ``power-by-unit.rst`` (the power check
 by unit on the layout of flow-np16-m3), ``flow5.rst`` (which also covers
 flow4 and flow6), ``release1.rst`` (which also covers flow7, flow8 and
 diag-route) with ``release1-power.rst``, the power table of the release run,
-``flow9.rst`` (which also covers flow10, flow11 and retry-routing) and
+``flow9.rst`` (which also covers flow10, flow11 and retry-routing),
 ``release2.rst`` with ``release2-power.rst``, the power table of release
-1.1.
+1.1, and ``flow12.rst`` (which also covers flow13, the ECO trials
+eco-release2 and eco-flow12, and views-release2).
 
 Run ``flow6`` took the flow changes that ``flow5``'s sign-off called for
 (capture registers beside every macro's pins, the ts_rx branch given back to
