@@ -40,6 +40,11 @@ foreach lib [liberty_files slow] {
 }
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+# The slow corner's extraction, capacitance scaled as the power check and
+# sign-off read it (flow/parasitics.tcl)
+source flow/parasitics.tcl
+set spef_file [corner_spef $spef_file slow]
+if {![file exists $spef_file]} { fail "cannot run, $spef_file is missing" }
 read_spef $spef_file
 read_saif -scope $scope $activity
 

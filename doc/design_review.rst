@@ -202,9 +202,20 @@ same way, on the clock stage's and the router's databases of run
 
 The statuses above are those after run ``flow-np16-m3``. On the layout of
 run ``release2``, R6's skew held: the project's clock check measured 0.499
-ns over 5,061 sinks after routing (limit 0.6 ns). R8 stays open there:
-sign-off found 23 register clock pins at 180.5 ps at typical, behind 1x
-register-bank gates with 8 registers.
+ns over 5,061 sinks after routing (limit 0.6 ns), and sign-off found 23
+register clock pins at 180.5 ps at typical, behind 1x register-bank gates
+with 8 registers (R8). From run ``release3`` on, both ECO stages mend each
+register clock pin over 0.18 ns of slew at the slow corner on the
+extraction, by splitting its bank gate or by a buffer beside the pins, and
+sign-off of that run found no clock-pin slew miss (R8); but R6's skew did
+not hold there: 0.663 ns, since those buffers added a stage in front of
+the latest sinks after the clock ECO had set the latency window. The balance now
+shares its delay as high in each branch as it can, so the always-open
+branch takes a few chains in front of its tree cells instead of a chain at
+each sink (R9): the clock stage placed 390 delay cells where ``release2``'s
+placed 2,980, and the balance's delay cells drew 170 uW in idle at the slow
+corner in run ``flow12`` against 240 uW in ``release2``. Idle power as a
+share of full load did not fall with them (``runs/flow12.rst``).
 
 Review of the revision at RTL freeze
 ====================================

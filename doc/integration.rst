@@ -15,10 +15,12 @@ macros in a ring of 64 pads on a 2,680 µm square die. Configuration arrives
 in band, and the registers cannot be read from the board. The board sees the
 chip's state only through six status pins and the TAP.
 
-The design is not signed off. Measured figures come from run ``release2``,
-the run of release 1.1 (``make gds`` from a clean clone of commit 0c9c2aa,
-then ``make signoff`` after a checkout of commit 45d8a95, which changed only
-the pending list), unless another run is named. These notes were written from the Otsego-T2MI
+The design is not signed off. Measured figures come from run ``release3``,
+the run of release 1.2 (``make gds`` from a clean clone of commit 4e758f3,
+``make gds`` again after a checkout of commit 5594dbf, which changed only
+the ECO stages' shared script, then ``make signoff`` after a checkout of
+commit 9e3e0ee, which changed only the pending list and records), unless
+another run is named. These notes were written from the Otsego-T2MI
 specification and interface, the constraints, the sign-off open items and
 the run records, and nothing was run for them.
 
@@ -64,14 +66,17 @@ below.
 =======================================  ========  ===========  ==========
 Figure                                   Limit     Measured     Run
 =======================================  ========  ===========  ==========
-Insertion delay, latest                  3.5 ns    3.040 ns     release2
-Insertion delay, earliest                none      2.541 ns     release2
-Skew                                     0.6 ns    0.499 ns     release2
-``tx_clk`` divider clock, falling edge   none      2.753 ns     release2
+Insertion delay, latest                  3.5 ns    3.149 ns     release3
+Insertion delay, earliest                none      2.485 ns     release3
+Skew                                     0.6 ns    0.663 ns     release3
+``tx_clk`` divider clock, falling edge   none      2.741 ns     release3
 =======================================  ========  ===========  ==========
 
-The latest sink is ``u_core.u_fb_ctrl.g_bank[5].u_ram.ren``. Both the latest
-insertion delay and the skew meet their limits.
+The latest sink is ``u_core.u_fb_ctrl.g_bank[5].u_ram.read_issued`` and the
+earliest ``u_core.seconds[38]``. The latest insertion delay meets its limit
+and the skew misses it by 63 ps (release 1.1, run ``release2``: 0.499 ns);
+section 8 gives the cause. The skew bears on hold inside the core, which
+sign-off met at every corner.
 
 2.2 Forwarded clock and modulator timing
 ----------------------------------------
@@ -99,7 +104,7 @@ Load on each output, at most                10 pF
 
 Before pad mismatch and on-chip variation, this leaves 5.12 ns of setup
 margin and 3.21 ns of hold margin (Otsego-T2MI specification, section 4.2).
-The sign-off of run ``release2`` lists no miss on these outputs in any mode.
+The sign-off of run ``release3`` lists no miss on these outputs in any mode.
 Scan chain 1 starts on the falling-edge divider, so ``scan_out1`` changes on
 the rising edge, as ``scan_out0`` does.
 ``tx_clk`` is low during ``rst_n`` and first rises in core cycle 1 after
@@ -171,8 +176,8 @@ synchronizer and must not take two pins as one word (Otsego-T2MI interface,
 section 5.4). The constraints bound each path to 8.4 ns from the clock pin
 of its register into 10 pF, with clock latency left out. Measured from the
 ``clk`` pad, a change therefore reaches the pin within 8.4 ns plus the
-register's insertion delay (at most 3.040 ns in run ``release2``). Run
-``release2`` met the bound, and the project's check found every status pin
+register's insertion delay (at most 3.149 ns in run ``release3``). Run
+``release3`` met the bound, and the project's check found every status pin
 driven straight from a flip-flop.
 
 ``st_crc_err``, ``st_overflow`` and ``st_late`` are the sticky bits of
@@ -299,7 +304,7 @@ the stored frames, the index, the pending emission and both L1 copies. A
 leaves the run bit set.
 
 BIST passed on all 12 macros in the gate-level simulation of the final
-netlist of run ``release2``, within its sign-off (24 of 24 items).
+netlist of run ``release3``, within its sign-off (24 of 24 items).
 
 5.3 Scan
 --------
@@ -334,8 +339,8 @@ the next rising edge, both at the pins. The chain order, with each flop's
 clock edge, is written by the scan stage with the netlist.
 
 The shift simulation of the final netlist passed 2,785 bits through each
-chain (run ``release2``), and its sign-off met setup and hold in shift mode
-at every corner. The ``scan_clk`` port skew is open (section 8).
+chain (run ``release3``), and its sign-off met setup and hold in shift mode
+at every corner, and the ``scan_clk`` port skew (1.138 ns, limit 1.2 ns).
 
 6 Supplies and power
 ====================
@@ -353,19 +358,19 @@ at full load. The chip is one level, so the whole limit belongs to it. The
 drop is measured on the die from the core supply pads, and package and
 board drops are not in it.
 
-The static IR drop of run ``release2`` is given below as a share of 1.08 V.
+The static IR drop of run ``release3`` is given below as a share of 1.08 V.
 The sign-off reads it at its own full-load workload. The project's check
-reads it at 1.25 times full load, which is 3.68 mW of standard cells and
+reads it at 1.25 times full load, which is 3.60 mW of standard cells and
 macros, fed from the four VDD and four VSS pads.
 
 ============================  ==================  ==================  ======  ==========
 Workload                      VDD                 VSS                 Limit   Run
 ============================  ==================  ==================  ======  ==========
-full load, sign-off           0.609 mV (0.05%)    0.537 mV (0.04%)    1.6%    release2
-1.25 times full load          4.51 mV (0.42%)     2.53 mV (0.23%)     2%      release2
+full load, sign-off           0.522 mV (0.044%)   0.540 mV (0.045%)   1.6%    release3
+1.25 times full load          3.26 mV (0.30%)     2.80 mV (0.26%)     2%      release3
 ============================  ==================  ==================  ======  ==========
 
-The worst drop at 1.25 times full load lies near (1673, 1841) µm on VDD. The maps
+The worst drop at 1.25 times full load lies near (1595, 1615) µm on VDD. The maps
 are kept with the run records.
 
 6.2 Power
@@ -380,18 +385,19 @@ corner.
 ==============  ==========  ============  ==========  ============  ======  ==========
 Workload        Slow        Of full load  Typical     Of full load  Limit   Run
 ==============  ==========  ============  ==========  ============  ======  ==========
-full load       2,902 µW    100%          3,624 µW    100%          none    release2
-partial load    1,850 µW    63.8%         2,293 µW    63.3%         40%     release2
-idle            1,353 µW    46.6%         1,663 µW    45.9%         15%     release2
+full load       2,837 µW    100%          3,450 µW    100%          none    release3
+partial load    1,816 µW    64.0%         2,190 µW    63.5%         40%     release3
+idle            1,339 µW    47.2%         1,602 µW    46.4%         15%     release3
 ==============  ==========  ============  ==========  ============  ======  ==========
 
-Both ratios miss their limits. Of the 1,353 µW in idle, the always-open
-branch behind ``u_cg_free`` draws 549 µW, the ungated ``core_clk`` network
-126 µW and the delay cells of the balance 241 µW. The figures rest on the
-testbench's workloads and on the flow's nominal extraction, read unscaled at
-the slow corner too. No SRAM enable was high in 109,673 idle cycles, and
-99.5% of the flops (5,502 of 5,529) stand behind clock gates (run
-``release2``).
+Both ratios miss their limits. Of the 1,339 µW in idle, the always-open
+branch behind ``u_cg_free`` draws 635 µW, the ungated ``core_clk`` network
+130 µW and the delay cells of the balance 132 µW. The figures rest on the
+testbench's workloads and on the flow's extraction, read at the slow
+corner with its capacitance scaled by 1.12 as sign-off reads it (up to
+release 1.1 it was read unscaled there). No SRAM enable was high in
+109,673 idle cycles, and 99.5% of the flops (5,502 of 5,529) stand behind
+clock gates (run ``release3``).
 
 The power of the whole chip at the slow corner is split below. The macro
 figures rest on the kit's SRAM model and Liberty and are estimates.
@@ -399,15 +405,15 @@ figures rest on the kit's SRAM model and Liberty and are estimates.
 =====================  ===========  ===========  ===========  ==========
 Part                   Full         Partial      Idle         Run
 =====================  ===========  ===========  ===========  ==========
-standard cells         2,902 µW     1,850 µW     1,353 µW     release2
-macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release2
-pads                   8,518 µW     7,856 µW     7,572 µW     release2
-whole chip             11,459 µW    9,736 µW     8,950 µW     release2
+standard cells         2,837 µW     1,816 µW     1,339 µW     release3
+macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release3
+pads                   8,519 µW     7,857 µW     7,573 µW     release3
+whole chip             11,395 µW    9,702 µW     8,936 µW     release3
 =====================  ===========  ===========  ===========  ==========
 
-At the typical corner the whole chip drew 14,255 µW at full load and
-11,096 µW in idle (run ``release2``). The sign-off of run ``release2`` gives
-one power figure, 14.19 mW, read at the typical corner on its own workload.
+At the typical corner the whole chip drew 14,080 µW at full load and
+11,035 µW in idle (run ``release3``). The sign-off of run ``release3`` gives
+one power figure, 14.01 mW, read at the typical corner on its own workload.
 The pads' share fell from run ``release1`` (16,074 µW at full load, slow)
 with the routed layout; the cause was not looked into.
 
@@ -417,39 +423,38 @@ with the routed layout; the cause was not looked into.
 ``make gds`` builds the layout with seal ring and fill, with the netlist,
 an abstract LEF, the extracted SPEF and the SDC beside it, and ``make
 views`` writes Liberty timing models at the slow, typical and fast corners.
-Views made from the layout of run ``release2`` come from a layout that is
-not signed off.
+The slow and fast models are written from the extraction with its
+capacitance scaled as sign-off scales it. Views made from the layout of run
+``release3`` come from a layout that is not signed off.
 
 8 Open items
 ============
 
-The sign-off of run ``release2`` did not pass. Every miss is listed below
-with its figure, and each has its row among the sign-off open items. The
-changes made since run ``release1`` closed its setup, hold and shift misses,
-the index macro's ``A_DOUT`` load and every slew and capacitance miss, the
-``jtag_tck`` clock-pin slew, and the project's clock tree limits.
+The sign-off of run ``release3`` did not pass. Every miss is listed below
+with its figure, and each has its row among the open items. The changes
+made since run ``release2`` closed its clock-pin slew and ``scan_clk`` port
+skew misses and raised the project's clock skew over its limit.
 
 +----------------------------+--------------------------------------------------+----------------------------------+
-| Item                       | Figure (run ``release2``)                        | Limit or state                   |
+| Item                       | Figure (run ``release3``)                        | Limit or state                   |
 +============================+==================================================+==================================+
-| ``otsego_chip:clocks``     | port skew on ``scan_clk`` 1.573 ns, with         | 1.2 ns and 150 ps. The           |
-|                            | ``in_valid`` at 1.309 ns on the ts tree against  | ``core_clk``, ``ts_clk`` and     |
-|                            | a mean of 2.882 ns. Clock-pin slew 180.5 ps at   | ``jtag_tck`` port skews are met  |
-|                            | typical on 23 ``core_clk`` pins behind 1x gates  |                                  |
-|                            | with 8 registers                                 |                                  |
-+----------------------------+--------------------------------------------------+----------------------------------+
 | ``otsego_chip:routing:``   | the 44 port pins on the bond pads' TopMetal2 are | a fault of the check on signoff  |
 | ``top_layer``              | counted as nets above Metal5. No signal wire     | 1.6d, tried again with the same  |
-|                            | lies above Metal5 (runs ``flow5``, ``release1``  | result                           |
-|                            | and ``release2``)                                |                                  |
+|                            | lies above Metal5 (runs ``flow5``, ``release1``, | result                           |
+|                            | ``release2``, ``flow12`` and ``release3``)       |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
-| ``power_ratios``           | idle 46.6%, partial 63.8% of full-load           | 15% and 40%                      |
+| ``clock_tree`` (the        | skew 0.663 ns over 5,061 ``core_clk`` sinks,     | 0.6 ns                           |
+| project's check)           | from 2.485 ns (``seconds[38]``) to 3.149 ns      |                                  |
+|                            | (bank 5 ``read_issued``): the ECO's clock-pin    |                                  |
+|                            | slew buffers added a stage in front of the       |                                  |
+|                            | latest sink after the latency window was set     |                                  |
++----------------------------+--------------------------------------------------+----------------------------------+
+| ``power_ratios``           | idle 47.2%, partial 64.0% of full-load           | 15% and 40%                      |
 |                            | standard-cell power at the slow corner           |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
 
-For the board, no functional timing miss is listed. The ``scan_clk`` port
-skew concerns the tester's scan timing, and the clock-pin slew lies inside
-the core. The ``ts_clk`` port skew, which bears on the TS input timing of
-section 3.3, is met, and the status outputs met their bound in run
-``release2``. The Otsego-T2MI design review also keeps findings D5, D8, R6,
-R8 and R9 open, each with its covering run.
+For the board, no functional timing miss is listed: sign-off met setup and
+hold in every mode and corner, the port skews of every clock and the
+clock-pin slew. The clock skew lies inside the core, where sign-off's hold
+checks cover its effect. The Otsego-T2MI design review also keeps findings
+D5, D8, R6 and R9 open, each with its covering run.

@@ -49,6 +49,8 @@ and divider                 (utilization 56.3%)                the spine, divide
 power_report.tcl, corner    flow12 final database and its      the extraction copied alone to another folder,
 extraction                  extraction: slow corner read from  without its slow corner file: "cannot run,
                             the scaled file, tables written    .../x_slow.spef is missing", exit 1
+ir_handoff.tcl, corner      release3 final database: both      the same copied extraction: "cannot run,
+extraction                  rails reported (``release3.rst``)  .../x_slow.spef is missing", exit 1
 ==========================  =================================  ====================================================
 
 2 Power ratios

@@ -76,6 +76,11 @@ flow12         global route  -0.635    -15.05    -0.083    0         --     679,
 flow12         routed        -0.926    -7.662    +0.017    --        0      706,838
 flow12         ECO           -0.107    -0.107    +0.028    --        0      711,800
 flow12         sign-off      +0.192    --        +0.050    --        0      711,912
+release3       cts           +0.236    0.000     +0.080    --        --     674,979
+release3       global route  -0.635    -15.05    -0.083    0         --     679,535
+release3       routed        -0.976    -8.638    +0.034    --        0      687,048
+release3       ECO           -0.142    -0.331    +0.042    --        0      702,659
+release3       sign-off      +0.273    --        +0.051    --        0      703,323
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -93,8 +98,9 @@ flow4 and flow6), ``release1.rst`` (which also covers flow7, flow8 and
 diag-route) with ``release1-power.rst``, the power table of the release run,
 ``flow9.rst`` (which also covers flow10, flow11 and retry-routing),
 ``release2.rst`` with ``release2-power.rst``, the power table of release
-1.1, and ``flow12.rst`` (which also covers flow13, the ECO trials
-eco-release2 and eco-flow12, and views-release2).
+1.1, ``flow12.rst`` (which also covers flow13, the ECO trials
+eco-release2 and eco-flow12, and views-release2), and ``release3.rst``
+with ``release3-power.rst``, the power table of release 1.2.
 
 Run ``flow6`` took the flow changes that ``flow5``'s sign-off called for
 (capture registers beside every macro's pins, the ts_rx branch given back to
@@ -106,7 +112,7 @@ at global route before repair against -1.55 ns in ``flow5``. It was stopped
 there. Only the ts_rx change was kept.
 
 ``signoff.csv`` is written by ``signoff run signoff/otsego_chip.toml --record``
-and holds the main figures of the last run recorded, ``release2``.
+and holds the main figures of the last run recorded, ``release3``.
 
 From ``flow9`` on, the flow reads parasitics as sign-off does (kit vias,
 capacitance scaled 1.12 slow and 0.88 fast), so its WNS figures are not

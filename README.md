@@ -8,9 +8,9 @@ stream's timestamps, the network delay and the transmitter's own offset. It is
 one flat chip, `otsego_chip`, in IHP SG13G2 at 118.86 MHz, with 12 SRAM macros
 in a 64-pad ring.
 
-![Routed layout](runs/release2.png)
+![Routed layout](runs/release3.png)
 
-The picture is the routed, filled and sealed layout of run `release2`, the
+The picture is the routed, filled and sealed layout of run `release3`, the
 release run, on the 2,680 µm die, with the eight frame buffer banks in two
 columns in the south half, the index macro on top of the east column, and
 the logic, the elastic buffer and the L1 copies in the north half.
@@ -22,62 +22,70 @@ The specification is `doc/specification.rst`, the port and register view
 
 ## Targets
 
-Release 1.1 is run `release2`: `make THREADS=6 gds` from a clean clone of
-commit 0c9c2aa with an empty `build/`, then `make THREADS=6 signoff` in the
-same folder after a checkout of commit 45d8a95, which changed only
-`signoff/pending`, so that no stage ran again. Figures are at the slow
-corner (1.08 V, 125 C) unless stated, and every one comes from that run:
-the sign-off figures from its `signoff run` (written to
-`runs/signoff.csv`), the others from the project's checks on the same
-files. Its record is `runs/release2.rst`; release 1.0 was run `release1`
-(`runs/release1.rst`).
+Release 1.2 is run `release3`: `make THREADS=6 gds` from a clean clone of
+commit 4e758f3 with an empty `build/`, then `make THREADS=6 gds` again
+after a checkout of commit 5594dbf, which changed only the ECO stages'
+shared script and so ran the ECO stages, the final stage and the GDS again
+and nothing earlier, then `make THREADS=6 signoff` in the same folder after
+a checkout of commit 9e3e0ee, which changed only `signoff/pending` and
+records, so that no stage ran again. Figures are at the slow corner
+(1.08 V, 125 C) unless stated, and every one comes from that run: the
+sign-off figures from its `signoff run` (written to `runs/signoff.csv`),
+the others from the project's checks on the same files. Its record is
+`runs/release3.rst`; release 1.1 was run `release2` (`runs/release2.rst`).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock, every mode and corner | setup and hold met at 8.413 ns | setup +0.117 ns, hold +0.052 ns (fast corner); shift setup +0.197 ns, hold +0.052 ns | sign-off slack |
+| Core clock, every mode and corner | setup and hold met at 8.413 ns | setup +0.273 ns, hold +0.051 ns (fast corner); shift setup +0.308 ns (tx_clk output), hold +0.051 ns | sign-off slack |
 | TS input throughput | 1000 bytes per 1000 ts_clk | 1000 | sign-off bench, run `throughput` |
 | Compare to tx_p1 | 6 core cycles | 4 cycles on the RTL | `checks/p1_latency` |
-| Clock insertion delay | 3.5 ns from the pad | 3.040 ns | `checks/clock_tree.tcl` |
-| Clock skew | 0.6 ns | 0.499 ns over 5,061 sinks | as above |
-| Clock-pin slew, typical | 150 ps | 180.5 ps on 23 core_clk pins behind 1x gates with 8 loads | sign-off clocks |
-| Port-register skew | 2% of the period or 300 ps (3% or 500 ps with macros) | core_clk, ts_clk and jtag_tck met; scan_clk 1.573 ns (limit 1.2) | sign-off clocks |
+| Clock insertion delay | 3.5 ns from the pad | 3.149 ns | `checks/clock_tree.tcl` |
+| Clock skew | 0.6 ns | 0.663 ns over 5,061 sinks: missed | as above |
+| Clock-pin slew, typical | 150 ps | 138.0 ps, no pin over | sign-off clocks |
+| Port-register skew | 2% of the period or 300 ps (3% or 500 ps with macros); 3% in shift | core_clk 0.160 ns, ts_clk 0.026 ns, jtag_tck 0.393 ns, scan_clk 1.138 ns (limit 1.2) | sign-off clocks |
 | Die area | 7,210,000 µm² | 7,182,400 µm² (2,680 µm square) | sign-off goals |
-| Utilization | 56% starting | 56.3% starting, 60.5% final | `checks/utilization.tcl` |
-| Static IR drop per rail | 1.6% at full load, 2% at 1.25 times | 0.051% VDD and 0.045% VSS at sign-off's workload; at 1.25 times full load (3.68 mW) from the four VDD and four VSS pads 0.42% VDD, 0.23% VSS, worst near (1673, 1841) µm | sign-off ir, `checks/ir_map.py`, `checks/ir_handoff` |
+| Utilization | 56% starting | 56.3% starting, 59.1% final | `checks/utilization.tcl` |
+| Static IR drop per rail | 1.6% at full load, 2% at 1.25 times | 0.044% VDD and 0.045% VSS at sign-off's workload; at 1.25 times full load (3.60 mW) from the four VDD and four VSS pads 0.30% VDD, 0.26% VSS, worst near (1595, 1615) µm | sign-off ir, `checks/ir_map.py`, `checks/ir_handoff` |
 | TopMetal2 spacing | 5 µm beside lines over 5 µm wide | closest 5.00 µm, no pair under | `checks/tm2_spacing.py` |
 | Scan shift, both chains | every bit through | 2,785 bits through each chain | `checks/scan_shift` |
-| Idle power / full load | 15% | 46.6% (1.35 of 2.90 mW) | `checks/power_ratios` |
-| Partial power / full load | 40% | 63.8% (1.85 of 2.90 mW) | as above |
+| Idle power / full load | 15% | 47.2% (1.34 of 2.84 mW): missed | `checks/power_ratios` |
+| Partial power / full load | 40% | 64.0% (1.82 of 2.84 mW): missed | as above |
 | Flops behind clock gates | 90% | 99.5% (5,502 of 5,529) | `checks/gated_flops.tcl` |
 | SRAM enables in idle | none | none in 109,673 idle cycles | `checks/power_ratios` |
-| Every clock pin running in idle has a reason | all | 290 of 290 | `checks/idle_sinks.py` |
+| Every clock pin running in idle has a reason | all | 311 of 311 | `checks/idle_sinks.py` |
 | Status outputs straight from registers | no logic after the register | all six | `checks/status_outputs.tcl` |
 | Memory BIST on the final netlist | all 12 macros pass | pass (gatesim, 24 of 24 items) | sign-off gatesim |
 | DRC, LVS, antennas, electrical | clean | clean; no slew, capacitance or fanout miss | sign-off |
 
-The design is not signed off. The sign-off of `release2` ended in SIGNOFF
-OPEN with 27 checks passing and two open on their rows of
-`signoff/pending`, and the project's power check fails:
+The design is not signed off. The sign-off of `release3` ended in SIGNOFF
+OPEN with 28 checks passing and one open on its row of `signoff/pending`,
+and two of the project's checks fail:
 
-- sign-off clocks: the clock-pin slew and the scan_clk port skew of the
-  table. The slew is that of a 1x register-bank gate (the kit's only clock
-  gate) driving 8 registers over about 110 µm of wire. In shift mode the ts
-  registers run on scan_clk through the ts clock multiplexer and stand
-  about 1.6 ns earlier than the core registers, which the port skew counts
-  together. Gates held to 50 µm when they drive more than 4 registers (run
-  `flow11`) met the slew, but raised the scan_clk port skew to 1.906 ns and
-  left one bank input 27 ps over its slew limit; that change was not kept
-  (`runs/flow9.rst`).
 - sign-off routing, a `tool:` row: `signoff` counts the 44 port pins, which
   lie on the bond pads' TopMetal2, as nets above the Metal5 routing limit.
-  Run again on signoff 1.6d with the same result; the figures
-  `wire_length_TopMetal1_um` and `wire_length_TopMetal2_um`, both 0, and the
-  routing-layer setting that `flow/check_floorplan.tcl` holds stand in for
-  it.
-- the project's power ratios of the table. Of the 1.35 mW in idle, the
-  always-open branch behind `u_cg_free` draws 0.55 mW, the ungated
-  core_clk network 0.13 mW and the delay cells of the balance 0.24 mW
-  (`runs/release2-power.rst`).
+  Run again on signoff 1.6d in runs `flow12` and `release3` with the same
+  result; the figures `wire_length_TopMetal1_um` and
+  `wire_length_TopMetal2_um`, both 0, and the routing-layer setting that
+  `flow/check_floorplan.tcl` holds stand in for it.
+- the project's clock skew, 0.663 ns against 0.6 (release 1.1: 0.499 ns).
+  The ECO stages' clock-pin slew mends came after the clock ECO's latency
+  window and did not look at latency: the two 4x buffers that each ECO put
+  in front of the bank 5 `read_issued` registers made them the latest sink
+  at 3.149 ns (3.040 ns in `release2`), and the timebase register
+  `seconds[38]` is the earliest at 2.485 ns. The mends closed sign-off's
+  clock-pin slew (180.5 ps in `release2`, 138.0 ps now).
+- the project's power ratios of the table. Of the 1.34 mW in idle, the
+  always-open branch behind `u_cg_free` draws 0.63 mW, the ungated
+  core_clk network 0.13 mW, the ts_clk and jtag_tck roots 0.05 mW and the
+  balance's delay cells 0.13 mW (`runs/release3-power.rst`). Sharing the
+  balance's delay high in each branch cut its delay cells from 0.50 to
+  0.22 mW at full load and the routed area by 7%, but full load fell with
+  idle and the ratios stayed where they were (47.2% and 64.0%; release
+  1.1: 46.6% and 63.8%, then read from the nominal extraction at the slow
+  corner too). The always-open branch spans the die from the 1PPS and
+  elastic-buffer synchronizers in the west to the tx_clk divider in the
+  east, and its tree alone draws about half of idle power; gathering its
+  running sinks at the gate cluster is the next step (`runs/flow12.rst`).
 
 The design is a single flat level, so sign-off timing is flat.
 
@@ -86,9 +94,9 @@ The design is a single flat level, so sign-off timing is flat.
 `NUM_PLP` is 16. Trial synthesis counted 22,738 standard cells at 8 PLP
 contexts and 26,814 at 16, about 420 a context, so 16 (the top of the
 accepted range of 4 to 16) comes nearest the planned 31,000 (run
-`place-np8`). The placed netlist of run `release2` has 32,498 cells with
+`place-np8`). The placed netlist of run `release3` has 32,498 cells with
 scan flip-flops (595,824 µm²), besides 64 pads and 12 macros, and the
-routed layout 42,124 (754,823 µm²).
+routed layout 38,416 (703,323 µm²).
 
 ## RTL
 
@@ -115,10 +123,10 @@ placed database, and the floorplan check.
 tree, shift-mode repair, routing, the ECO, a hold ECO under the shift
 constraints, the final stage and the GDS with seal ring and fill, runs
 `signoff run` on it, and then every project check (`make -k checks`). Each
-stage reruns when the content of its inputs changes. In run `release2`
+stage reruns when the content of its inputs changes. In run `release3`
 synthesis to the GDS took about an hour on 6 threads (8 for routing),
-beside other runs, sign-off about 62 minutes on 6 and the project's checks
-about 20 minutes.
+beside other runs, sign-off about 57 minutes on 6 and the project's checks
+about 25 minutes.
 
 `make views` puts the hand-off views of the final layout in `build/views`
 and reads each back with its tool. They are the GDS with seal ring and fill,
@@ -126,11 +134,15 @@ the LEF abstract, the netlist, a Liberty model of the functional mode for
 each corner, the SDC of each mode, and one SPEF that serves all three
 corners, because the kit's extraction rules hold a single nominal model: it
 is read with its capacitance scaled by 1.12 at the slow corner and 0.88 at
-the fast one, as sign-off and the flow read it.
+the fast one, as sign-off and the flow read it, and the slow and fast
+Liberty models are written from it so scaled (up to run `release2` they
+were written from the nominal file: its slow model's session read setup
++0.605 ns where sign-off read +0.117 ns, run `views-release2` in
+`runs/flow12.rst`).
 `build/views/manifest.txt` gives each file's source, size and SHA-256.
 `make pinout` writes `doc/pinout.rst` from the final database. After the
 checks, `make power-table` writes the power of the three workloads by unit
-and clock group (`runs/release2-power.rst` for the release run), and
+and clock group (`runs/release3-power.rst` for the release run), and
 `make ir-handoff` draws the static IR drop at 1.25 times full load from the
 four VDD and four VSS pads.
 
