@@ -69,8 +69,9 @@ and two of the project's checks fail:
   `flow/check_floorplan.tcl` holds stand in for it.
 - the project's clock skew, 0.663 ns against 0.6 (release 1.1: 0.499 ns).
   The ECO stages' clock-pin slew mends came after the clock ECO's latency
-  window and did not look at latency: the two 4x buffers that each ECO put
-  in front of the bank 5 `read_issued` registers made them the latest sink
+  window and did not look at latency: the 4x buffers that the ECO and then
+  the shift hold ECO each put in front of the bank 5 `read_issued`
+  registers made them the latest sink
   at 3.149 ns (3.040 ns in `release2`), and the timebase register
   `seconds[38]` is the earliest at 2.485 ns. The mends closed sign-off's
   clock-pin slew (180.5 ps in `release2`, 138.0 ps now).
