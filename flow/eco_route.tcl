@@ -167,17 +167,23 @@ proc clock_slew_nets {limit} {
   return $nets
 }
 
-# Each such net is mended at its driver. A register-bank gate with two or
-# more loads, whose clock net has room for one more load under the fanout
+# Each such net is mended at its driver. A register-bank gate other than
+# a level-1 gate, or a clock buffer below the trunk, with two or more
+# loads, whose input net has room for one more load under the fanout
 # limit of 8, hands the half of its loads that lies farther along the
 # longer side of their spread to a copy of itself at that half's centre,
 # and moves to the other half's centre; the old net loses its wires, and
-# eco_end routes both gates' nets. Otherwise the pins over the limit are
-# taken in groups that lie within 60 um of each group's first pin, and
-# each group gets a 4x buffer at its centre that drives it alone. Run
-# release3's first ECO put one buffer midway between two such pins far
-# apart, which then still read 248 ps at typical, and split gates on two
-# clock leaf nets that already had 8 loads.
+# eco_end routes both nets. A split adds no stage, so the sinks keep
+# their place in the latency window. Otherwise the pins over the limit
+# are taken in groups that lie within 60 um of each group's first pin,
+# and each group gets a 4x buffer at its centre that drives it alone,
+# which adds a stage. Run release3's first ECO put one buffer midway
+# between two such pins far apart, which then still read 248 ps at
+# typical, and split gates on two clock leaf nets that already had 8
+# loads. In release3 a tree buffer's leaf net with five loads over
+# 0.366 ns got two such buffers, and its bank 5 read register became the
+# latest sink, 0.21 ns later than at routing (skew 0.663 ns against 0.415
+# ns before the ECO); a tree buffer is now split as a gate is.
 proc mend_clock_slew {limit} {
   set block [ord::get_db_block]
   set split 0
@@ -191,15 +197,23 @@ proc mend_clock_slew {limit} {
     }
     if {$driver eq "NULL" || [[$driver getMaster] isPad] || [[$driver getMaster] isBlock]} continue
     set master [[$driver getMaster] getName]
-    set parent_loads 0
-    if {[string match sg13g2_slgcp_* $master]} {
-      foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
+    set name [$driver getName]
+    set input ""
+    if {[string match sg13g2_slgcp_* $master] && ![string match u_core.u_cg_*.u_cell $name]} {
+      set input CLK
+    } elseif {[regexp {^sg13g2_buf_} $master] && ![regexp {^clock_(trunk|root)} $name]} {
+      set input A
+    }
+    set parent_loads 8
+    if {$input ne "" && [[$driver findITerm $input] getNet] ne "NULL"} {
+      set parent_loads 0
+      foreach iterm [[[$driver findITerm $input] getNet] getITerms] {
         if {[$iterm isInputSignal]} { incr parent_loads }
       }
     }
-    if {[string match sg13g2_slgcp_* $master] && ![string match u_core.u_cg_*.u_cell [$driver getName]] && [llength $loads] >= 2 && $parent_loads < 8} {
-      split_clock_gate $driver $loads
-      puts [format "clock-pin slew: %s, %.3f ns on %d loads, split" [$driver getName] $worst [llength $loads]]
+    if {$input ne "" && [llength $loads] >= 2 && $parent_loads < 8} {
+      split_clock_cell $driver $loads
+      puts [format "clock-pin slew: %s, %.3f ns on %d loads, split" $name $worst [llength $loads]]
       incr split
     } else {
       set groups [near_groups [lmap item $pins {lindex $item 0}] 60]
@@ -213,7 +227,7 @@ proc mend_clock_slew {limit} {
       puts [format "clock-pin slew: %s, %.3f ns on %d of %d loads, %d buffers" [$driver getName] $worst [llength $pins] [llength $loads] [llength $groups]]
     }
   }
-  puts "clock-pin slew: $split bank gates split, $buffered buffers added"
+  puts "clock-pin slew: $split gates and buffers split, $buffered buffers added"
   return [expr {$split + $buffered}]
 }
 
@@ -235,9 +249,10 @@ proc near_groups {pins span} {
   return $groups
 }
 
-proc split_clock_gate {gate loads} {
+proc split_clock_cell {gate loads} {
   set block [ord::get_db_block]
-  set net [[$gate findITerm GCLK] getNet]
+  set output [expr {[string match sg13g2_slgcp_* [[$gate getMaster] getName]] ? "GCLK" : "X"}]
+  set net [[$gate findITerm $output] getNet]
   set points [lmap iterm $loads {point_of $iterm}]
   lassign [spread $points] dx dy
   set points [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
@@ -247,12 +262,13 @@ proc split_clock_gate {gate loads} {
   while {[$block findInst [$gate getName]_slew$index] ne "NULL"} { incr index }
   set name [$gate getName]_slew$index
   set copy [odb::dbInst_create $block [$gate getMaster] $name]
-  foreach pin {GATE CLK SCE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
   }
   set copy_net [odb::dbNet_create $block ${name}_clk]
   $copy_net setSigType CLOCK
-  [$copy findITerm GCLK] connect $copy_net
+  [$copy findITerm $output] connect $copy_net
   foreach point $far {
     set iterm [lindex $point 2]
     $iterm disconnect
@@ -270,6 +286,7 @@ proc split_clock_gate {gate loads} {
   # takes a net over the fanout limit of 8 (run flow12's sign-off: 3 nets
   # at 9), a 2x buffer beside the two gates drives both their pins.
   foreach pin {GATE SCE} {
+    if {[$gate findITerm $pin] eq "NULL"} continue
     set fanout 0
     foreach iterm [[[$gate findITerm $pin] getNet] getITerms] {
       if {[$iterm isInputSignal]} { incr fanout }
