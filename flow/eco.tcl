@@ -100,6 +100,26 @@ proc rising_latencies {} {
 
 set clock_top    3.45
 set clock_window 0.55
+
+# ---------------------------------------------------------------
+# Clock-pin slew, ahead of the latency window
+# ---------------------------------------------------------------
+
+# Each clock pin over the slew limit of clock_slew_nets is mended at its
+# net (mend_clock_slew in eco_route.tcl), routed and extracted before the
+# clock ECO, so that the window below is drawn with the mends' stages in
+# it. Up to run release3 the mends came after the window, and its buffers
+# and splits took the skew from 0.415 to 0.663 ns.
+set spef_base $build_dir/route.spef
+if {[dict size [clock_slew_nets $clock_slew_limit]]} {
+  set locations [eco_begin]
+  mend_clock_slew $clock_slew_limit
+  eco_end $locations $fill_cells $reports eco_slew
+  set spef_base $build_dir/eco_slew.spef
+  extract_corners $spef_base
+  write_timing_summary $reports/eco_slew_summary.txt "clock-pin slew mended, routed and extracted"
+}
+
 write_clock_latencies $reports/eco_clock_before.txt
 set values [dict values [rising_latencies]]
 set clock_late [expr {[tcl::mathfunc::max {*}$values] > min($clock_top, [tcl::mathfunc::min {*}$values] + $clock_window)}]
@@ -116,8 +136,8 @@ foreach scene [get_scenes] {
 puts [format "ECO: setup %.3f ns, hold %.3f ns before repair" $setup_worst $hold_worst]
 if {$setup_worst >= 0 && $hold_worst >= 0 && !$clock_late && !$slow_clock_nets} {
   write_db $build_dir/eco.odb
-  foreach path [list $build_dir/route.spef {*}[lmap corner {slow fast} {corner_spef $build_dir/route.spef $corner}]] {
-    file copy -force $path [file join [file dirname $path] [string map {route eco} [file tail $path]]]
+  foreach path [list $spef_base {*}[lmap corner {slow fast} {corner_spef $spef_base $corner}]] {
+    file copy -force $path [file join [file dirname $path] [regsub {^(route|eco_slew)} [file tail $path] eco]]
   }
   file copy -force $reports/eco_before_summary.txt $reports/eco_summary.txt
   exit
@@ -219,9 +239,9 @@ write_clock_latencies $reports/eco_clock_after.txt
 # Clock-pin slew
 # ---------------------------------------------------------------
 
-# Each clock pin over the slew limit of clock_slew_nets is mended at its
-# net (mend_clock_slew in eco_route.tcl)
-mend_clock_slew $clock_slew_limit
+# A clock pin still over the limit is mended only where the latency
+# window has room for the mend (mend_clock_slew in eco_route.tcl)
+mend_clock_slew $clock_slew_limit [rising_latencies]
 
 # ---------------------------------------------------------------
 # Slew and load on the extraction

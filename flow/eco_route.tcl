@@ -167,27 +167,40 @@ proc clock_slew_nets {limit} {
   return $nets
 }
 
-# Each such net is mended at its driver. A register-bank gate other than
-# a level-1 gate, or a clock buffer below the trunk, with two or more
-# loads, whose input net has room for one more load under the fanout
+# Each such net is mended at its driver. A register-bank gate with two or
+# more loads, whose clock net has room for one more load under the fanout
 # limit of 8, hands the half of its loads that lies farther along the
 # longer side of their spread to a copy of itself at that half's centre,
 # and moves to the other half's centre; the old net loses its wires, and
-# eco_end routes both nets. A split adds no stage, so the sinks keep
-# their place in the latency window. Otherwise the pins over the limit
-# are taken in groups that lie within 60 um of each group's first pin,
-# and each group gets a 4x buffer at its centre that drives it alone,
-# which adds a stage. Run release3's first ECO put one buffer midway
-# between two such pins far apart, which then still read 248 ps at
-# typical, and split gates on two clock leaf nets that already had 8
-# loads. In release3 a tree buffer's leaf net with five loads over
-# 0.366 ns got two such buffers, and its bank 5 read register became the
-# latest sink, 0.21 ns later than at routing (skew 0.663 ns against 0.415
-# ns before the ECO); a tree buffer is now split as a gate is.
-proc mend_clock_slew {limit} {
+# eco_end routes both gates' nets. Otherwise the pins over the limit are
+# taken in groups that lie within 60 um of each group's first pin, and
+# each group gets a 4x buffer at its centre that drives it alone. Run
+# release3's first ECO put one buffer midway between two such pins far
+# apart, which then still read 248 ps at typical, and split gates on two
+# clock leaf nets that already had 8 loads.
+#
+# A buffer adds a stage, and a split shortens the wire, so either moves
+# the sinks in the latency window. In release3 the buffer in front of the
+# bank 5 read register made it the latest sink, 0.21 ns later than at
+# routing, and a split of a timebase gate made its registers the earliest,
+# 0.17 ns earlier (skew 0.663 ns against 0.415 before the ECO). Splitting
+# a tree buffer instead, which moves the wire to its input net, took that
+# register 0.72 ns later, since the delay cell before it then drove 470 um
+# (run eco-split). So where LATENCIES (pin to latency, ns) is given, a
+# buffer goes only where its pins stay 0.25 ns under the latest sink, a
+# split only where the gate's registers stay 0.2 ns over the earliest, the
+# buffer first in the early half of the window, and a net with neither is
+# left and reported. Without LATENCIES the split comes first.
+proc mend_clock_slew {limit {latencies {}}} {
   set block [ord::get_db_block]
   set split 0
   set buffered 0
+  set left 0
+  set guarded [dict size $latencies]
+  if {$guarded} {
+    set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
+    set latest   [tcl::mathfunc::max {*}[dict values $latencies]]
+  }
   dict for {net pins} [clock_slew_nets $limit] {
     set worst [tcl::mathfunc::max {*}[lmap item $pins {lindex $item 1}]]
     set driver NULL
@@ -197,25 +210,29 @@ proc mend_clock_slew {limit} {
     }
     if {$driver eq "NULL" || [[$driver getMaster] isPad] || [[$driver getMaster] isBlock]} continue
     set master [[$driver getMaster] getName]
-    set name [$driver getName]
-    set input ""
-    if {[string match sg13g2_slgcp_* $master] && ![string match u_core.u_cg_*.u_cell $name]} {
-      set input CLK
-    } elseif {[regexp {^sg13g2_buf_} $master] && ![regexp {^clock_(trunk|root)} $name]} {
-      set input A
-    }
-    set parent_loads 8
-    if {$input ne "" && [[$driver findITerm $input] getNet] ne "NULL"} {
-      set parent_loads 0
-      foreach iterm [[[$driver findITerm $input] getNet] getITerms] {
+    set parent_loads 0
+    if {[string match sg13g2_slgcp_* $master]} {
+      foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} { incr parent_loads }
       }
     }
-    if {$input ne "" && [llength $loads] >= 2 && $parent_loads < 8} {
-      split_clock_cell $driver $loads
-      puts [format "clock-pin slew: %s, %.3f ns on %d loads, split" $name $worst [llength $loads]]
+    set can_split [expr {[string match sg13g2_slgcp_* $master] && ![string match u_core.u_cg_*.u_cell [$driver getName]] && [llength $loads] >= 2 && $parent_loads < 8}]
+    set can_buffer 1
+    set early 0
+    if {$guarded} {
+      set over [lmap item $pins {set pin [get_full_name [lindex $item 0]]; expr {[dict exists $latencies $pin] ? [dict get $latencies $pin] : [continue]}}]
+      set all  [lmap iterm $loads {set pin [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]; expr {[dict exists $latencies $pin] ? [dict get $latencies $pin] : [continue]}}]
+      if {[llength $over]} {
+        set can_buffer [expr {[tcl::mathfunc::max {*}$over] + 0.25 <= $latest}]
+        set early [expr {[tcl::mathfunc::min {*}$over] < ($earliest + $latest) / 2}]
+      }
+      if {[llength $all] && [tcl::mathfunc::min {*}$all] - 0.2 < $earliest} { set can_split 0 }
+    }
+    if {$can_split && !($early && $can_buffer)} {
+      split_clock_gate $driver $loads
+      puts [format "clock-pin slew: %s, %.3f ns on %d loads, split" [$driver getName] $worst [llength $loads]]
       incr split
-    } else {
+    } elseif {$can_buffer} {
       set groups [near_groups [lmap item $pins {lindex $item 0}] 60]
       foreach over $groups {
         set xs [lmap pin $over {lindex [pin_location $pin] 0}]
@@ -225,10 +242,24 @@ proc mend_clock_slew {limit} {
         incr buffered
       }
       puts [format "clock-pin slew: %s, %.3f ns on %d of %d loads, %d buffers" [$driver getName] $worst [llength $pins] [llength $loads] [llength $groups]]
+    } else {
+      puts [format "clock-pin slew: %s, %.3f ns on %d of %d loads, left: no latency to spare for a buffer or a split" [$driver getName] $worst [llength $pins] [llength $loads]]
+      incr left
     }
   }
-  puts "clock-pin slew: $split gates and buffers split, $buffered buffers added"
+  puts "clock-pin slew: $split bank gates split, $buffered buffers added, $left nets left"
   return [expr {$split + $buffered}]
+}
+
+# Latency of each register clock pin that CLOCK reaches, rising edges
+proc register_latencies {clock} {
+  set latencies [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+    if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { dict set latencies [get_full_name $pin] $arrival }
+  }
+  return $latencies
 }
 
 # Pins in groups, each of the pins within SPAN um (Manhattan) of the
@@ -249,10 +280,9 @@ proc near_groups {pins span} {
   return $groups
 }
 
-proc split_clock_cell {gate loads} {
+proc split_clock_gate {gate loads} {
   set block [ord::get_db_block]
-  set output [expr {[string match sg13g2_slgcp_* [[$gate getMaster] getName]] ? "GCLK" : "X"}]
-  set net [[$gate findITerm $output] getNet]
+  set net [[$gate findITerm GCLK] getNet]
   set points [lmap iterm $loads {point_of $iterm}]
   lassign [spread $points] dx dy
   set points [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
@@ -262,13 +292,12 @@ proc split_clock_cell {gate loads} {
   while {[$block findInst [$gate getName]_slew$index] ne "NULL"} { incr index }
   set name [$gate getName]_slew$index
   set copy [odb::dbInst_create $block [$gate getMaster] $name]
-  foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  foreach pin {GATE CLK SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
   set copy_net [odb::dbNet_create $block ${name}_clk]
   $copy_net setSigType CLOCK
-  [$copy findITerm $output] connect $copy_net
+  [$copy findITerm GCLK] connect $copy_net
   foreach point $far {
     set iterm [lindex $point 2]
     $iterm disconnect
@@ -286,7 +315,6 @@ proc split_clock_cell {gate loads} {
   # takes a net over the fanout limit of 8 (run flow12's sign-off: 3 nets
   # at 9), a 2x buffer beside the two gates drives both their pins.
   foreach pin {GATE SCE} {
-    if {[$gate findITerm $pin] eq "NULL"} continue
     set fanout 0
     foreach iterm [[[$gate findITerm $pin] getNet] getITerms] {
       if {[$iterm isInputSignal]} { incr fanout }

@@ -44,6 +44,60 @@ read_corner_spefs $build_dir/eco.spef
 report_parasitic_annotation
 write_timing_summary $reports/eco_shift_before_summary.txt "shift constraints, routed and extracted, before the repair"
 
+# ---------------------------------------------------------------
+# Reset synchronizers on the ts root
+# ---------------------------------------------------------------
+
+# In shift mode the registers that rst_n resets are port registers of
+# scan_clk. The ts-side reset synchronizer stands on the ts root, ahead of
+# the ts_rx gate's tree, so through the ts clock multiplexer it took
+# scan_clk 1.138 ns before the mean of scan_clk's port registers in run
+# release3 and 1.270 ns in run eco-window (sign-off limit 1.2 ns). Each
+# register that the rst_n pad resets through buffers and inverters, and
+# whose scan_clk latency lies more than 0.5 ns under the median of the
+# scan_clk register clock pins, waits on delay cells for that median, one
+# chain for each clock net. In functional mode the chain delays the
+# ts-side reset release on ts_clk, whose period is 37 ns.
+proc reset_registers {port} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} { lappend queue [[[$iterm getInst] findITerm p2c] getNet] }
+  }
+  set found {}
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+        }
+      } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend found [string map {\\ ""} [$inst getName]]/CLK
+      }
+    }
+  }
+  return $found
+}
+set scan_latencies [register_latencies scan_clk]
+set scan_median [lindex [lsort -real [dict values $scan_latencies]] [expr {[dict size $scan_latencies] / 2}]]
+set early_resets [dict create]
+foreach pin [reset_registers rst_n] {
+  if {![dict exists $scan_latencies $pin]} { error "no scan_clk latency at the rst_n register $pin" }
+  if {[dict get $scan_latencies $pin] < $scan_median - 0.5} {
+    dict lappend early_resets [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+}
+puts [format "rst_n registers: %d clock pins more than 0.5 ns under the scan_clk median of %.3f ns" \
+  [llength [concat {*}[dict values $early_resets]]] $scan_median]
+
 set hold_worst 1e9
 foreach scene [get_scenes] {
   set hold_worst [expr {min($hold_worst, [nanoseconds [sta::worst_slack_scene [sta::find_scene $scene] min]])}]
@@ -52,14 +106,25 @@ set limit_pins [llength [limit_violators]]
 set slow_clock_nets [dict size [clock_slew_nets $clock_slew_limit]]
 puts [format "shift ECO: hold %.3f ns, %d pins over their slew or capacitance limit, %d clock nets over the clock-pin slew limit before repair" \
   $hold_worst $limit_pins $slow_clock_nets]
-if {$hold_worst >= 0 && !$limit_pins && !$slow_clock_nets} {
+if {$hold_worst >= 0 && !$limit_pins && !$slow_clock_nets && ![dict size $early_resets]} {
   write_db $build_dir/eco_shift.odb
   file copy -force $reports/eco_shift_before_summary.txt $reports/eco_shift_summary.txt
   exit
 }
 
 set locations [eco_begin]
-mend_clock_slew $clock_slew_limit
+set reset_delays 0
+dict for {net pins} $early_resets {
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $scan_latencies $pin}]]
+  set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  incr reset_delays [delay_chain [get_pins $pins] $location [expr {$scan_median - $latest}]]
+}
+puts "rst_n registers: $reset_delays delay cells"
+# The shift tree is the functional one from the clock pad, so the
+# mends keep to the latency window of the scan_clk register pins
+mend_clock_slew $clock_slew_limit [register_latencies scan_clk]
 mend_limits
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization
 eco_end $locations $fill_cells $reports eco_shift
