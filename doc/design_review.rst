@@ -215,7 +215,12 @@ branch takes a few chains in front of its tree cells instead of a chain at
 each sink (R9): the clock stage placed 390 delay cells where ``release2``'s
 placed 2,980, and the balance's delay cells drew 170 uW in idle at the slow
 corner in run ``flow12`` against 240 uW in ``release2``. Idle power as a
-share of full load did not fall with them (``runs/flow12.rst``).
+share of full load did not fall with them (``runs/flow12.rst``). From run
+``release4`` on, the ECO mends clock-pin slew first, routes and extracts
+the mends, and only then draws its latency window; a pin still over the
+limit is mended only where the window has room. R6's skew held again:
+0.570 ns over 5,061 sinks, and sign-off found no clock-pin slew miss (R8;
+``runs/flow14.rst``).
 
 Review of the revision at RTL freeze
 ====================================
@@ -246,10 +251,12 @@ their status after runs ``flow4``, ``flow5``, ``release1`` and ``release2``.
 | E3 ungated   | Free-running sinks on a small branch at the  | serious  | They stand behind ``u_cg_free`` at the gate  | the project's clock check  | pass    |
 | branch       | cluster arrive 2 ns before the gated         |          | cluster and are balanced with the gated      | over every core_clk sink   |         |
 | outside the  | branches.                                    |          | branches.                                    | on the routed layout: in   |         |
-| skew limit   |                                              |          |                                              | release2 insertion 3.040   |         |
-|              |                                              |          |                                              | ns and skew 0.499 ns over  |         |
-|              |                                              |          |                                              | 5,061 sinks (release1:     |         |
-|              |                                              |          |                                              | 3.599 and 0.708 ns)        |         |
+| skew limit   |                                              |          |                                              | release4 insertion 3.203   |         |
+|              |                                              |          |                                              | ns and skew 0.570 ns over  |         |
+|              |                                              |          |                                              | 5,061 sinks (release3:     |         |
+|              |                                              |          |                                              | 3.149 and 0.663 ns,        |         |
+|              |                                              |          |                                              | release2: 3.040 and 0.499  |         |
+|              |                                              |          |                                              | ns)                        |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 | E4 idle flop | The planned idle list held 52 flip-flops     | serious  | The idle budget is drawn from the netlist.   | the power check's idle     | pass    |
 | count        | where the netlist clocks 76 in every cycle.  |          | Slow synchronizers run on gates opened once  | table, and idle_sinks.py,  |         |

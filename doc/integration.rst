@@ -15,12 +15,12 @@ macros in a ring of 64 pads on a 2,680 µm square die. Configuration arrives
 in band, and the registers cannot be read from the board. The board sees the
 chip's state only through six status pins and the TAP.
 
-The design is not signed off. Measured figures come from run ``release3``,
-the run of release 1.2 (``make gds`` from a clean clone of commit 4e758f3,
-``make gds`` again after a checkout of commit 5594dbf, which changed only
-the ECO stages' shared script, then ``make signoff`` after a checkout of
-commit 9e3e0ee, which changed only the pending list and records), unless
-another run is named. These notes were written from the Otsego-T2MI
+The design is not signed off. Measured figures come from run ``release4``,
+the run of release 1.3 (the folder of release 1.2's clean clone of commit
+4e758f3, in which ``make gds`` after commit 18ded81, which changed only the
+ECO stages' scripts, ran the ECO stages, the final stage and the GDS again,
+then ``make signoff`` after commit f53392c, which changed only the pending
+list), unless another run is named. These notes were written from the Otsego-T2MI
 specification and interface, the constraints, the sign-off open items and
 the run records, and nothing was run for them.
 
@@ -66,17 +66,16 @@ below.
 =======================================  ========  ===========  ==========
 Figure                                   Limit     Measured     Run
 =======================================  ========  ===========  ==========
-Insertion delay, latest                  3.5 ns    3.149 ns     release3
-Insertion delay, earliest                none      2.485 ns     release3
-Skew                                     0.6 ns    0.663 ns     release3
-``tx_clk`` divider clock, falling edge   none      2.741 ns     release3
+Insertion delay, latest                  3.5 ns    3.203 ns     release4
+Insertion delay, earliest                none      2.633 ns     release4
+Skew                                     0.6 ns    0.570 ns     release4
+``tx_clk`` divider clock, falling edge   none      2.758 ns     release4
 =======================================  ========  ===========  ==========
 
-The latest sink is ``u_core.u_fb_ctrl.g_bank[5].u_ram.read_issued`` and the
-earliest ``u_core.seconds[38]``. The latest insertion delay meets its limit
-and the skew misses it by 63 ps (release 1.1, run ``release2``: 0.499 ns);
-section 8 gives the cause. The skew bears on hold inside the core, which
-sign-off met at every corner.
+The latest sink is ``u_core.u_fb_ctrl.g_bank[6].u_ram.rd_data[48]`` and the
+earliest ``u_core.u_scheduler.remaining[3]``. Both figures meet their limits
+(release 1.2, run ``release3``: 3.149 and 0.663 ns). The skew bears on hold
+inside the core, which sign-off met at every corner.
 
 2.2 Forwarded clock and modulator timing
 ----------------------------------------
@@ -104,7 +103,7 @@ Load on each output, at most                10 pF
 
 Before pad mismatch and on-chip variation, this leaves 5.12 ns of setup
 margin and 3.21 ns of hold margin (Otsego-T2MI specification, section 4.2).
-The sign-off of run ``release3`` lists no miss on these outputs in any mode.
+The sign-off of run ``release4`` lists no miss on these outputs in any mode.
 Scan chain 1 starts on the falling-edge divider, so ``scan_out1`` changes on
 the rising edge, as ``scan_out0`` does.
 ``tx_clk`` is low during ``rst_n`` and first rises in core cycle 1 after
@@ -176,8 +175,8 @@ synchronizer and must not take two pins as one word (Otsego-T2MI interface,
 section 5.4). The constraints bound each path to 8.4 ns from the clock pin
 of its register into 10 pF, with clock latency left out. Measured from the
 ``clk`` pad, a change therefore reaches the pin within 8.4 ns plus the
-register's insertion delay (at most 3.149 ns in run ``release3``). Run
-``release3`` met the bound, and the project's check found every status pin
+register's insertion delay (at most 3.203 ns in run ``release4``). Run
+``release4`` met the bound, and the project's check found every status pin
 driven straight from a flip-flop.
 
 ``st_crc_err``, ``st_overflow`` and ``st_late`` are the sticky bits of
@@ -304,7 +303,7 @@ the stored frames, the index, the pending emission and both L1 copies. A
 leaves the run bit set.
 
 BIST passed on all 12 macros in the gate-level simulation of the final
-netlist of run ``release3``, within its sign-off (24 of 24 items).
+netlist of run ``release4``, within its sign-off (24 of 24 items).
 
 5.3 Scan
 --------
@@ -339,8 +338,8 @@ the next rising edge, both at the pins. The chain order, with each flop's
 clock edge, is written by the scan stage with the netlist.
 
 The shift simulation of the final netlist passed 2,785 bits through each
-chain (run ``release3``), and its sign-off met setup and hold in shift mode
-at every corner, and the ``scan_clk`` port skew (1.138 ns, limit 1.2 ns).
+chain (run ``release4``), and its sign-off met setup and hold in shift mode
+at every corner, and the ``scan_clk`` port skew (0.518 ns, limit 1.2 ns).
 
 6 Supplies and power
 ====================
@@ -358,7 +357,7 @@ at full load. The chip is one level, so the whole limit belongs to it. The
 drop is measured on the die from the core supply pads, and package and
 board drops are not in it.
 
-The static IR drop of run ``release3`` is given below as a share of 1.08 V.
+The static IR drop of run ``release4`` is given below as a share of 1.08 V.
 The sign-off reads it at its own full-load workload. The project's check
 reads it at 1.25 times full load, which is 3.60 mW of standard cells and
 macros, fed from the four VDD and four VSS pads.
@@ -366,8 +365,8 @@ macros, fed from the four VDD and four VSS pads.
 ============================  ==================  ==================  ======  ==========
 Workload                      VDD                 VSS                 Limit   Run
 ============================  ==================  ==================  ======  ==========
-full load, sign-off           0.522 mV (0.044%)   0.540 mV (0.045%)   1.6%    release3
-1.25 times full load          3.26 mV (0.30%)     2.80 mV (0.26%)     2%      release3
+full load, sign-off           0.523 mV (0.044%)   0.542 mV (0.045%)   1.6%    release4
+1.25 times full load          3.27 mV (0.30%)     2.87 mV (0.27%)     2%      release4
 ============================  ==================  ==================  ======  ==========
 
 The worst drop at 1.25 times full load lies near (1595, 1615) µm on VDD. The maps
@@ -385,19 +384,19 @@ corner.
 ==============  ==========  ============  ==========  ============  ======  ==========
 Workload        Slow        Of full load  Typical     Of full load  Limit   Run
 ==============  ==========  ============  ==========  ============  ======  ==========
-full load       2,837 µW    100%          3,450 µW    100%          none    release3
-partial load    1,816 µW    64.0%         2,190 µW    63.5%         40%     release3
-idle            1,339 µW    47.2%         1,602 µW    46.4%         15%     release3
+full load       2,839 µW    100%          3,452 µW    100%          none    release4
+partial load    1,817 µW    64.0%         2,191 µW    63.5%         40%     release4
+idle            1,339 µW    47.1%         1,601 µW    46.4%         15%     release4
 ==============  ==========  ============  ==========  ============  ======  ==========
 
 Both ratios miss their limits. Of the 1,339 µW in idle, the always-open
-branch behind ``u_cg_free`` draws 635 µW, the ungated ``core_clk`` network
-130 µW and the delay cells of the balance 132 µW. The figures rest on the
+branch behind ``u_cg_free`` draws 631 µW, the ungated ``core_clk`` network
+130 µW and the delay cells of the balance 134 µW. The figures rest on the
 testbench's workloads and on the flow's extraction, read at the slow
 corner with its capacitance scaled by 1.12 as sign-off reads it (up to
 release 1.1 it was read unscaled there). No SRAM enable was high in
 109,673 idle cycles, and 99.5% of the flops (5,502 of 5,529) stand behind
-clock gates (run ``release3``).
+clock gates (run ``release4``).
 
 The power of the whole chip at the slow corner is split below. The macro
 figures rest on the kit's SRAM model and Liberty and are estimates.
@@ -405,15 +404,15 @@ figures rest on the kit's SRAM model and Liberty and are estimates.
 =====================  ===========  ===========  ===========  ==========
 Part                   Full         Partial      Idle         Run
 =====================  ===========  ===========  ===========  ==========
-standard cells         2,837 µW     1,816 µW     1,339 µW     release3
-macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release3
-pads                   8,519 µW     7,857 µW     7,573 µW     release3
-whole chip             11,395 µW    9,702 µW     8,936 µW     release3
+standard cells         2,839 µW     1,817 µW     1,339 µW     release4
+macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release4
+pads                   8,519 µW     7,857 µW     7,573 µW     release4
+whole chip             11,397 µW    9,702 µW     8,936 µW     release4
 =====================  ===========  ===========  ===========  ==========
 
-At the typical corner the whole chip drew 14,080 µW at full load and
-11,035 µW in idle (run ``release3``). The sign-off of run ``release3`` gives
-one power figure, 14.01 mW, read at the typical corner on its own workload.
+At the typical corner the whole chip drew 14,082 µW at full load and
+11,034 µW in idle (run ``release4``). The sign-off of run ``release4`` gives
+one power figure, 14.02 mW, read at the typical corner on its own workload.
 The pads' share fell from run ``release1`` (16,074 µW at full load, slow)
 with the routed layout; the cause was not looked into.
 
@@ -425,36 +424,30 @@ an abstract LEF, the extracted SPEF and the SDC beside it, and ``make
 views`` writes Liberty timing models at the slow, typical and fast corners.
 The slow and fast models are written from the extraction with its
 capacitance scaled as sign-off scales it. Views made from the layout of run
-``release3`` come from a layout that is not signed off.
+``release4`` come from a layout that is not signed off.
 
 8 Open items
 ============
 
-The sign-off of run ``release3`` did not pass. Every miss is listed below
-with its figure, and each has its row among the open items. The changes
-made since run ``release2`` closed its clock-pin slew and ``scan_clk`` port
-skew misses and raised the project's clock skew over its limit.
+The sign-off of run ``release4`` did not pass: it ended open on one row.
+Every miss is listed below with its figure, and each has its row among the
+open items. The changes made since run ``release3`` closed the project's
+clock skew miss.
 
 +----------------------------+--------------------------------------------------+----------------------------------+
-| Item                       | Figure (run ``release3``)                        | Limit or state                   |
+| Item                       | Figure (run ``release4``)                        | Limit or state                   |
 +============================+==================================================+==================================+
 | ``otsego_chip:routing:``   | the 44 port pins on the bond pads' TopMetal2 are | a fault of the check on signoff  |
 | ``top_layer``              | counted as nets above Metal5. No signal wire     | 1.6d, tried again with the same  |
 |                            | lies above Metal5 (runs ``flow5``, ``release1``, | result                           |
-|                            | ``release2``, ``flow12`` and ``release3``)       |                                  |
+|                            | ``release2``, ``flow12``, ``release3`` and       |                                  |
+|                            | ``release4``)                                    |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
-| ``clock_tree`` (the        | skew 0.663 ns over 5,061 ``core_clk`` sinks,     | 0.6 ns                           |
-| project's check)           | from 2.485 ns (``seconds[38]``) to 3.149 ns      |                                  |
-|                            | (bank 5 ``read_issued``): the ECO's clock-pin    |                                  |
-|                            | slew buffers added a stage in front of the       |                                  |
-|                            | latest sink after the latency window was set     |                                  |
-+----------------------------+--------------------------------------------------+----------------------------------+
-| ``power_ratios``           | idle 47.2%, partial 64.0% of full-load           | 15% and 40%                      |
+| ``power_ratios``           | idle 47.1%, partial 64.0% of full-load           | 15% and 40%                      |
 |                            | standard-cell power at the slow corner           |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
 
 For the board, no functional timing miss is listed: sign-off met setup and
 hold in every mode and corner, the port skews of every clock and the
-clock-pin slew. The clock skew lies inside the core, where sign-off's hold
-checks cover its effect. The Otsego-T2MI design review also keeps findings
-D5, D8, R6 and R9 open, each with its covering run.
+clock-pin slew. The Otsego-T2MI design review also keeps findings D5, D8,
+R6 and R9 open, each with its covering run.

@@ -615,17 +615,27 @@ The tree is built in the following order.
    that the ts registers' median latency on ``scan_clk`` meets the median of
    the ``core_clk`` sinks; in functional mode ``scan_mode`` holds that input
    off.
-#. On the routed extraction, a clock ECO replaces the delay cell in front of
-   the latest sinks by a buffer, where no sink below it would fall under the
-   earliest.
-#. In the same ECO, each register-bank gate with a clock pin over 0.20 ns of
-   slew at the slow corner (about 130 ps at typical, against sign-off's
-   150 ps) hands the farther half of its loads to a copy of itself at their
-   centre.
+#. On the routed extraction, the ECO first mends every register clock pin
+   over 0.18 ns of slew at the slow corner (0.11 to 0.135 ns at typical,
+   against sign-off's 150 ps): a register-bank gate with room on its own
+   clock net hands the farther half of its loads to a copy of itself at
+   their centre, and other pins get a 4x buffer for each group within
+   60 µm. The mends are routed and extracted before the latency window is
+   drawn, so that the window holds their stages.
+#. The clock ECO then replaces the delay cell in front of the latest sinks
+   by a buffer, where no sink below it would fall under the earliest, and
+   puts a delay cell or buffer in front of the highest tree cell above each
+   sink more than 0.55 ns under the latest. A pin that is still over the
+   slew limit is mended only where the window has room: a buffer where its
+   pins stay 0.25 ns under the latest sink, a split where the gate's
+   registers stay 0.2 ns over the earliest.
 #. A second ECO on the routed extraction repairs hold under the shift
    constraints, where the ts registers run on scan_clk and the paths between
    them and the core registers cross the difference between the two trees'
-   latencies.
+   latencies. The registers that ``rst_n`` resets are port registers of
+   scan_clk there; those on the ts root (the ts-side reset synchronizer)
+   wait on delay cells for the median of the scan_clk register clock pins.
+   Its clock-pin slew mends keep to scan_clk's latency window.
 
 Clock nets are routed on Metal3 to Metal5. The figures of the tree as built
 are given in the run records.

@@ -81,6 +81,18 @@ release3       global route  -0.635    -15.05    -0.083    0         --     679,
 release3       routed        -0.976    -8.638    +0.034    --        0      687,048
 release3       ECO           -0.142    -0.331    +0.042    --        0      702,659
 release3       sign-off      +0.273    --        +0.051    --        0      703,323
+eco-split      final         --        --        --        --        --     --
+eco-window     ECO           -0.323    -2.077    -0.005    --        0      702,919
+eco-window     shift hold    +0.290    0.000     +0.047    --        0      703,757
+free-gates     cts           +0.195    0.000     +0.080    --        --     679,134
+free-gates     routed        -0.969    -8.617    -0.002    --        0      691,248
+free-gates     ECO           -0.322    -1.031    +0.009    --        0      705,979
+flow14         cts           +0.263    0.000     +0.080    --        --     677,903
+flow14         global route  -1.168    -13.36    -0.230    0         --     682,467
+flow14         routed        -0.732    -5.952    +0.009    --        0      691,744
+flow14         ECO           -0.323    -1.452    -0.099    --        0      707,088
+flow14         quick s-off   -0.087    --        +0.049    --        --     707,810
+release4       sign-off      +0.257    --        +0.047    --        0      703,757
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -99,8 +111,17 @@ diag-route) with ``release1-power.rst``, the power table of the release run,
 ``flow9.rst`` (which also covers flow10, flow11 and retry-routing),
 ``release2.rst`` with ``release2-power.rst``, the power table of release
 1.1, ``flow12.rst`` (which also covers flow13, the ECO trials
-eco-release2 and eco-flow12, and views-release2), and ``release3.rst``
-with ``release3-power.rst``, the power table of release 1.2.
+eco-release2 and eco-flow12, and views-release2), ``release3.rst``
+with ``release3-power.rst``, the power table of release 1.2, ``flow14.rst``
+(which also covers eco-split, eco-window, free-gates, free-cluster and
+repeat-flow14), and ``release4.rst`` with ``release4-power.rst``, the power
+table of release 1.3.
+
+The ``eco-window`` rows are the flow's reports of the layout that
+``release4`` signed off. The ``flow14`` quick sign-off row ran only the
+clocks, slack and electrical checks; its hold is sign-off's, and the ECO
+row's hold of -0.099 ns is the flow's report with scan_en free, on scan
+paths that sign-off times only in shift mode.
 
 Run ``flow6`` took the flow changes that ``flow5``'s sign-off called for
 (capture registers beside every macro's pins, the ts_rx branch given back to
@@ -112,7 +133,7 @@ at global route before repair against -1.55 ns in ``flow5``. It was stopped
 there. Only the ts_rx change was kept.
 
 ``signoff.csv`` is written by ``signoff run signoff/otsego_chip.toml --record``
-and holds the main figures of the last run recorded, ``release3``.
+and holds the main figures of the last run recorded, ``release4``.
 
 From ``flow9`` on, the flow reads parasitics as sign-off does (kit vias,
 capacitance scaled 1.12 slow and 0.88 fast), so its WNS figures are not
