@@ -13,9 +13,9 @@ stage reads those files (the shift hold ECO ran a second time after its
 script's last change, on the same ECO database). At commit f53392c, which
 changed only ``signoff/pending``, ``make THREADS=6 signoff`` ran no stage
 again, then ``signoff run`` with ``--record``, then every project check
-(``make -k checks``). The flow repeats exactly at a fixed thread count: a
-clean clone and a copied folder of one commit wrote the same final DEF and
-netlist byte for byte (runs ``repeat-flow14`` and ``flow14``). Every figure
+(``make -k checks``). A clean clone of commit f53392c with an empty
+``build/`` (run ``repeat-release4``) wrote the same final DEF and netlist
+byte for byte (section 4). Every figure
 in this record comes from ``release4`` unless another run is named.
 
 1 Stages
@@ -162,6 +162,8 @@ Weaknesses found and left:
   ``flow/eco_shift.tcl`` (``duplicates``). A shared procedure would change
   the inputs of the released layout's stages, so they were left.
 - The release folder was built across commits; the stamps of every stage
-  held (section 1), and the flow repeated a layout exactly in runs
-  ``flow14`` and ``repeat-flow14``, but no clean clone of commit f53392c
-  was built.
+  held (section 1). A clean clone of commit f53392c with an empty
+  ``build/``, ``make THREADS=6 gds`` (run ``repeat-release4``, not signed
+  off), wrote the same scan, clock-stage, routed and ECO databases, and the
+  same final DEF and netlist, byte for byte, as ``release4``; its final
+  SPEF differs only in its date line.

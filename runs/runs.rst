@@ -114,7 +114,7 @@ diag-route) with ``release1-power.rst``, the power table of the release run,
 eco-release2 and eco-flow12, and views-release2), ``release3.rst``
 with ``release3-power.rst``, the power table of release 1.2, ``flow14.rst``
 (which also covers eco-split, eco-window, free-gates, free-cluster and
-repeat-flow14), and ``release4.rst`` with ``release4-power.rst``, the power
+repeat-flow14), and ``release4.rst`` (which also covers repeat-release4) with ``release4-power.rst``, the power
 table of release 1.3.
 
 The ``eco-window`` rows are the flow's reports of the layout that

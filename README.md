@@ -28,9 +28,9 @@ with an empty `build/`). After commit 18ded81, which changed only the ECO
 stages' scripts, `make THREADS=6 gds` ran the ECO, the shift hold ECO, the
 final stage and the GDS again and no earlier stage; after commit f53392c,
 which changed only `signoff/pending`, `make THREADS=6 signoff` ran no stage
-again. The flow repeats exactly at a fixed thread count: a clean clone and
-a copied folder of one commit wrote the same final DEF and netlist byte for
-byte (runs `repeat-flow14` and `flow14`). Figures are at the slow corner
+again. A clean clone of commit f53392c with an empty `build/` and `make
+THREADS=6 gds` (run `repeat-release4`, not signed off) wrote the same final
+DEF and netlist byte for byte. Figures are at the slow corner
 (1.08 V, 125 C) unless stated, and every one comes from that run: the
 sign-off figures from its `signoff run` (written to `runs/signoff.csv`),
 the others from the project's checks on the same files. Its record is
