@@ -38,7 +38,8 @@ power-ratios:
 # ---------------------------------------------------------------
 
 # Insertion delay and skew in the func mode at the slow corner, and the
-# clock-pin slew in every mode and corner where the SDC limits it
+# clock-pin slew in every mode and corner, judged at the typical corner
+# against the specification's 150 ps and wherever the SDC limits it
 clock-tree:
 	for mode in func shift mbist; do \
 	  for corner in slow typ fast; do \

@@ -39,19 +39,21 @@ foreach name [lsort -unique [regexp -all -inline {\w+\.sdc} $sdc_text]] {
   }
 }
 
-# The tightest clock-path limit is held to every clock of the mode
+# An SDC clock-path limit holds at every corner of its mode. Without one,
+# the specification's limit stands: sign-off's 150 ps at the registers'
+# clock pins at the typical corner (clock_slew_ps, which the limits file
+# leaves at its default). The slew is reported at every corner and mode,
+# and judged where a limit holds.
 set slew_limits {}
 foreach line [split $sdc_text \n] {
   if {![regexp {^\s*set_max_transition\s.*-clock_path} $line]} continue
   if {![regexp {\s([0-9]*\.?[0-9]+)(\s|$)} $line -> value]} { fail "cannot run, unparsed line in the SDC: $line" }
   lappend slew_limits $value
 }
+set spec_slew_ns 0.150
+if {$corner eq "typ"} { lappend slew_limits $spec_slew_ns }
 
 set measure_tree [expr {$mode eq "func" && $corner eq "slow"}]
-if {!$measure_tree && ![llength $slew_limits]} {
-  puts "note: $session: no set_max_transition -clock_path, so no clock-pin slew limit to check"
-  exit 0
-}
 
 # ---------------------------------------------------------------
 # Design, libraries and parasitics
@@ -168,33 +170,75 @@ if {$measure_tree} {
 }
 
 # ---------------------------------------------------------------
-# Slew at every pin of the clock tree
+# Clock-pin slew: every register and macro clock pin of the mode, and
+# every pin of the clock networks inside the pad ring for the record
 # ---------------------------------------------------------------
 
-if {[llength $slew_limits]} {
-  set limit [tcl::mathfunc::min {*}$slew_limits]
+proc worst_slew {pins} {
   set worst 0.0
   set worst_pin ""
-  set over 0
-  set checked 0
-  foreach clock [all_clocks] {
-    foreach net [sta::find_clk_nets $clock] {
-      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-        set slew [get_property $pin slew_max]
-        incr checked
-        if {$slew > $limit} { incr over }
-        if {$slew > $worst} {
-          set worst $slew
-          set worst_pin [get_full_name $pin]
-        }
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || abs($slew) > 1e6} {
+      fail "cannot run, $::session: no slew at [get_full_name $pin]"
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+sta::find_timing 1
+set sink_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} { lappend sink_pins $pin }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins -quiet [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] && [llength [get_property $pin clocks]]} { lappend sink_pins $pin }
+    }
+  }
+}
+set unique {}
+foreach pin $sink_pins { dict set unique [get_full_name $pin] $pin }
+set sink_pins [dict values $unique]
+if {![llength $sink_pins]} { fail "cannot run, $session: no clock pin of a register or macro reached by a clock" }
+
+set tree_pins {}
+foreach clock [all_clocks] {
+  foreach net [sta::find_clk_nets $clock] {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {([string match sg13g2_* $master] && ![string match sg13g2_IOPad* $master]) || [string match RM_* $master]} {
+        lappend tree_pins $pin
       }
     }
   }
-  if {!$checked} { fail "cannot run, $session: no clock tree pins found" }
+}
+if {![llength $tree_pins]} { fail "cannot run, $session: no clock tree pins found" }
+
+lassign [worst_slew $sink_pins] worst worst_pin
+lassign [worst_slew $tree_pins] tree_worst tree_worst_pin
+puts [format "%s: worst slew at a clock network pin inside the pad ring %.3f ns at %s, %d pins" \
+  $session $tree_worst $tree_worst_pin [llength $tree_pins]]
+if {[llength $slew_limits]} {
+  set limit [tcl::mathfunc::min {*}$slew_limits]
+  set over 0
+  foreach pin $sink_pins {
+    if {[get_property $pin slew_max] > $limit} { incr over }
+  }
   set verdict [expr {$over ? "FAIL" : "PASS"}]
-  puts [format "%s clock_tree: %s: worst clock-pin slew %.3f ns at %s, %d of %d pins over %.3f ns" \
-    $verdict $session $worst $worst_pin $over $checked $limit]
+  puts [format "%s clock_tree: %s: worst clock-pin slew %.3f ns at %s, %d of %d register and macro clock pins over %.3f ns" \
+    $verdict $session $worst $worst_pin $over [llength $sink_pins] $limit]
   if {$over} { incr failures }
+} else {
+  puts [format "clock_tree: %s: worst clock-pin slew %.3f ns at %s over %d register and macro clock pins (no limit at this corner)" \
+    $session $worst $worst_pin [llength $sink_pins]]
 }
 
 if {$failures} { exit 1 }

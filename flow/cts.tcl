@@ -7,13 +7,7 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 set_thread_count $threads
 
-read_db $build_dir/scan.odb
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [liberty_files $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_stage_db $build_dir/scan.odb
 
 proc read_constraints {} {
   global project_dir sdc_files
@@ -220,30 +214,26 @@ proc cut_points {points limit {count 8}} {
 # The pads at the root of a clock net, back through buffers, inverters,
 # the clock inputs of gates and both data inputs of a multiplexer
 proc clock_pads {net} {
+  return [walk_nets [list $net] clock_pads_step]
+}
+proc clock_pads_step {net} {
   set pads {}
-  set queue [list $net]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      set master [[$driver getMaster] getName]
-      if {[[$driver getMaster] isPad]} {
-        lappend pads [$driver getName]
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        lappend queue [[$driver findITerm A] getNet]
-      } elseif {[string match sg13g2_slgcp_* $master]} {
-        lappend queue [[$driver findITerm CLK] getNet]
-      } elseif {[string match sg13g2_mux2_* $master]} {
-        lappend queue [[$driver findITerm A0] getNet] [[$driver findITerm A1] getNet]
-      }
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[[$driver getMaster] isPad]} {
+      lappend pads [$driver getName]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend next [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      lappend next [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      lappend next [[$driver findITerm A0] getNet] [[$driver findITerm A1] getNet]
     }
   }
-  return $pads
+  return [list $pads $next]
 }
 
 # A gate on the jtag_tck or ts_clk tree drives 4 registers at most. With
@@ -456,29 +446,25 @@ proc median {values} {
 # walk over the inputs of combinational cells, ending at register, latch,
 # clock gate, pad and macro pins
 proc pad_registers {net} {
+  return [lsort -unique [walk_nets [list $net] pad_registers_step]]
+}
+proc pad_registers_step {net} {
   set found {}
-  set queue [list $net]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set name [$master getName]
-      if {[regexp {^sg13g2_s?df} $name]} {
-        if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
-      } elseif {![$master isPad] && ![$master isBlock] && ![regexp {^sg13g2_(dl[hl]|s?lgcp|antenna|tie)} $name]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} { lappend queue [$out getNet] }
-        }
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^sg13g2_s?df} $name]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+    } elseif {![$master isPad] && ![$master isBlock] && ![regexp {^sg13g2_(dl[hl]|s?lgcp|antenna|tie)} $name]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend next [$out getNet] }
       }
     }
   }
-  return [lsort -unique $found]
+  return [list $found $next]
 }
 set ts_latencies {}
 foreach pin [tree_sinks u_core.u_cg_ts_rx.u_cell] {

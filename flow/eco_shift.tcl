@@ -21,13 +21,7 @@ set_thread_count $threads
 # register clock pin over the clock-pin slew limit, on the ECO's
 # extraction, since the ECO's own cells are routed only at its end (run
 # flow9's database: 127 pins over before the ECO, 3 after).
-read_db $build_dir/eco.odb
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [liberty_files $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_stage_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc [file join $project_dir constraints/shift.sdc]
 set_propagated_clock [all_clocks]
@@ -60,31 +54,28 @@ write_timing_summary $reports/eco_shift_before_summary.txt "shift constraints, r
 # ts-side reset release on ts_clk, whose period is 37 ns.
 proc reset_registers {port} {
   set block [ord::get_db_block]
-  set queue {}
+  set nets {}
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} { lappend queue [[[$iterm getInst] findITerm p2c] getNet] }
+    if {[[[$iterm getInst] getMaster] isPad]} { lappend nets [[[$iterm getInst] findITerm p2c] getNet] }
   }
+  return [walk_nets $nets reset_registers_step]
+}
+proc reset_registers_step {net} {
   set found {}
-  set seen [dict create]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} { lappend queue [$out getNet] }
-        }
-      } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "RESET_B"} {
-        lappend found [string map {\\ ""} [$inst getName]]/CLK
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend next [$out getNet] }
       }
+    } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend found [string map {\\ ""} [$inst getName]]/CLK
     }
   }
-  return $found
+  return [list $found $next]
 }
 set scan_latencies [register_latencies scan_clk]
 set scan_median [lindex [lsort -real [dict values $scan_latencies]] [expr {[dict size $scan_latencies] / 2}]]

@@ -7,19 +7,8 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 set_thread_count $threads
 
-read_db $build_dir/cts_shift.odb
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [liberty_files $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
-set ::clock_tree_built 1
-foreach sdc $sdc_files {
-  read_sdc [file join $project_dir $sdc]
-}
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+read_stage_db $build_dir/cts_shift.odb
+read_built_constraints
 source [file join [file dirname [info script]] parasitics.tcl]
 set_corner_rc
 set_dont_use $dont_use

@@ -74,6 +74,53 @@ proc lef_files {} {
 }
 
 # ---------------------------------------------------------------
+# Stage sessions
+# ---------------------------------------------------------------
+
+# A stage's database, timed at the slow and fast corners
+proc read_stage_db {odb} {
+  read_db $odb
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The functional constraints on a built tree. The flow leaves scan_en free
+# unless told, so that chain paths get hold repair; sign-off's modes hold
+# it by case analysis.
+proc read_built_constraints {{free_scan_en 1}} {
+  global project_dir sdc_files
+  set ::clock_tree_built 1
+  foreach sdc $sdc_files {
+    read_sdc [file join $project_dir $sdc]
+  }
+  set_propagated_clock [all_clocks]
+  if {$free_scan_en} { unset_case_analysis [get_ports scan_en] }
+}
+
+# A breadth-first walk over nets from a list of them. The step command is
+# called once with each net and returns what it found there and the nets
+# to visit next; the walk returns everything found, in the order found.
+proc walk_nets {nets step} {
+  set found {}
+  set queue $nets
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    lassign [{*}$step $net] hits next
+    lappend found {*}$hits
+    lappend queue {*}$next
+  }
+  return $found
+}
+
+# ---------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------
 

@@ -11,13 +11,7 @@ set_thread_count $threads
 # are crossings in use, get hold checks on one clock. The scan outputs,
 # unread in use, are timed here too. OpenROAD repairs one mode a session,
 # so this stage follows the clock tree stage on its own.
-read_db $build_dir/cts.odb
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [liberty_files $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_stage_db $build_dir/cts.odb
 read_sdc [file join $project_dir constraints/shift.sdc]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] parasitics.tcl]

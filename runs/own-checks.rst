@@ -51,7 +51,24 @@ extraction                  extraction: slow corner read from  without its slow 
                             the scaled file, tables written    .../x_slow.spef is missing", exit 1
 ir_handoff.tcl, corner      release3 final database: both      the same copied extraction: "cannot run,
 extraction                  rails reported (``release3.rst``)  .../x_slow.spef is missing", exit 1
+clock_tree.tcl, clock-pin   release4 final database, three     the same database with ``set_max_transition
+slew at every mode and      modes at three corners: worst      -clock_path 0.100`` added to a copy of
+corner                      0.115 ns at typical, no pin over   ``func.sdc``: 824 of 5,569 pins over at typical
+                            150 ps, pass; 0.171 ns slow and    and 3,852 at slow, fail; release4's clock stage
+                            0.078 ns fast reported             database (estimated parasitics) with every
+                                                               buffer that drives four or more flip-flops made
+                                                               1x: 0.516 ns at typical, fail
 ==========================  =================================  ====================================================
+
+On release4's clock stage database without damage, the clock-pin slew read
+0.224 ns at typical with 1,628 pins over 150 ps, since placement estimates
+overstate the leaf wires; the check judges clock-pin slew on the routed
+database's own extraction. A routed copy whose buffers were made 1x in
+the database was no bad input: their routed wires no longer start on the
+smaller cells' pins (RCX-0114), so the extraction left those nets without
+wire and the check read the loads' pin capacitance alone (0.058 ns behind a
+1x buffer). The check does not itself find such nets; sign-off's routing
+check finds wires that miss their pins.
 
 2 Power ratios
 ==============
