@@ -10,7 +10,7 @@ CHECKS_WORK    := $(BUILD)/checks
 CHECKS_ENV     := FLOW_BUILD=$(CHECKS_FLOW) THREADS=$(THREADS) TMPDIR=/tmp
 CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: checks scan-shift reset-xcheck clock-tree power-ratios ir-map tm2-spacing utilization p1-latency
+.PHONY: checks scan-shift reset-xcheck clock-tree power-ratios power-floor ir-map tm2-spacing utilization p1-latency
 
 # Every check runs on the files that the flow and signoff leave behind,
 # and a missing file fails its check
@@ -32,6 +32,12 @@ p1-latency:
 power-ratios:
 	$(CHECKS_ENV) checks/power_ratios $(CHECKS_FLOW)/final.v $(CHECKS_FLOW)/final.odb $(CHECKS_FLOW)/synth.v \
 	  $(CHECKS_WORK)/power_ratios $(CHECKS_FLOW)/final.spef
+
+# The idle power that the clock plan runs in every cycle, from the power
+# check's per-cell files (a report, not judged)
+power-floor:
+	python3 checks/power_floor.py $(CHECKS_WORK)/power_ratios > $(CHECKS_WORK)/power_floor.txt; \
+	  status=$$?; cat $(CHECKS_WORK)/power_floor.txt; exit $$status
 
 # ---------------------------------------------------------------
 # Layout

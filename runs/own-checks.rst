@@ -58,6 +58,10 @@ corner                      0.115 ns at typical, no pin over   ``func.sdc``: 824
                             0.078 ns fast reported             database (estimated parasitics) with every
                                                                buffer that drives four or more flip-flops made
                                                                1x: 0.516 ns at typical, fail
+power_floor.py (a report,   release4's power files: floor      the same files with the enable flip-flops
+not judged)                 347.1 uW, 12.2% of full load       renamed: "cannot run, no cell found for 'level
+                                                               1 gate enable flip-flops'", exit 1; a folder
+                                                               without the files: cannot run, exit 1
 ==========================  =================================  ====================================================
 
 On release4's clock stage database without damage, the clock-pin slew read
