@@ -446,7 +446,7 @@ proc median {values} {
 # walk over the inputs of combinational cells, ending at register, latch,
 # clock gate, pad and macro pins
 proc pad_registers {net} {
-  return [lsort -unique [walk_nets [list $net] pad_registers_step]]
+  return [by_name [walk_nets [list $net] pad_registers_step] {$object getName}]
 }
 proc pad_registers_step {net} {
   set found {}
@@ -483,7 +483,7 @@ foreach port [$block getBTerms] {
     }
   }
 }
-set ts_port_clocks [lsort -unique $ts_port_clocks]
+set ts_port_clocks [by_name $ts_port_clocks {get_full_name $object}]
 if {![llength $ts_port_clocks]} { error "found no early ts input register" }
 set ts_earliest [tcl::mathfunc::min {*}[lmap pin $ts_port_clocks {get_property $pin arrival_max_rise}]]
 set ts_nets [dict create]

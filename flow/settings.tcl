@@ -101,6 +101,18 @@ proc read_built_constraints {{free_scan_en 1}} {
   if {$free_scan_en} { unset_case_analysis [get_ports scan_en] }
 }
 
+# Objects once each, in the order of their names. A database or timer
+# object's handle holds its address, which moves with the process's memory
+# layout (the length of the checkout's path was enough), so a list sorted
+# by handle, and any cells made in its order, differ between checkouts.
+proc by_name {objects name_of} {
+  set named [dict create]
+  foreach object $objects {
+    dict set named [eval $name_of] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # A breadth-first walk over nets from a list of them. The step command is
 # called once with each net and returns what it found there and the nets
 # to visit next; the walk returns everything found, in the order found.

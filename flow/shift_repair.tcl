@@ -30,34 +30,32 @@ write_timing_summary $reports/shift_repair_before.txt "shift constraints, before
 # wires made it 0.8 ns slower than the estimate, so every buffer that
 # drives reset pins, and those in front of them, is made 4x at least.
 set block [ord::get_db_block]
-set reset_buffers [dict create]
-set queue {}
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm RESET_B]
-  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend queue [$pin getNet] }
-}
-set seen [dict create]
-while {[llength $queue]} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  if {[dict exists $seen $net]} continue
-  dict set seen $net 1
+proc reset_buffers_step {net} {
+  set found {}
+  set next {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    dict set reset_buffers $driver 1
-    lappend queue [[$driver findITerm A] getNet]
+    lappend found $driver
+    lappend next [[$driver findITerm A] getNet]
   }
+  return [list $found $next]
 }
+set reset_nets {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend reset_nets [$pin getNet] }
+}
+set reset_buffers [by_name [walk_nets $reset_nets reset_buffers_step] {$object getName}]
 set resized 0
-foreach buffer [dict keys $reset_buffers] {
+foreach buffer $reset_buffers {
   if {[[$buffer getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
     replace_cell [get_cells [$buffer getName]] sg13g2_buf_4
     incr resized
   }
 }
-puts "reset distribution: [dict size $reset_buffers] buffers, $resized made 4x"
+puts "reset distribution: [llength $reset_buffers] buffers, $resized made 4x"
 detailed_placement
 estimate_parasitics -placement
 
