@@ -220,7 +220,10 @@ share of full load did not fall with them (``runs/flow12.rst``). From run
 the mends, and only then draws its latency window; a pin still over the
 limit is mended only where the window has room. R6's skew held again:
 0.570 ns over 5,061 sinks, and sign-off found no clock-pin slew miss (R8;
-``runs/flow14.rst``).
+``runs/flow14.rst``). Run ``release5``, a clean build of the same rules
+whose ts delay chains are named in another order, read 0.550 ns, and the
+project's clock check, which now judges clock-pin slew in every mode,
+found none over 150 ps at typical (``runs/release5.rst``).
 
 Review of the revision at RTL freeze
 ====================================
@@ -251,11 +254,11 @@ their status after runs ``flow4``, ``flow5``, ``release1`` and ``release2``.
 | E3 ungated   | Free-running sinks on a small branch at the  | serious  | They stand behind ``u_cg_free`` at the gate  | the project's clock check  | pass    |
 | branch       | cluster arrive 2 ns before the gated         |          | cluster and are balanced with the gated      | over every core_clk sink   |         |
 | outside the  | branches.                                    |          | branches.                                    | on the routed layout: in   |         |
-| skew limit   |                                              |          |                                              | release4 insertion 3.203   |         |
-|              |                                              |          |                                              | ns and skew 0.570 ns over  |         |
-|              |                                              |          |                                              | 5,061 sinks (release3:     |         |
-|              |                                              |          |                                              | 3.149 and 0.663 ns,        |         |
-|              |                                              |          |                                              | release2: 3.040 and 0.499  |         |
+| skew limit   |                                              |          |                                              | release5 insertion 3.194   |         |
+|              |                                              |          |                                              | ns and skew 0.550 ns over  |         |
+|              |                                              |          |                                              | 5,061 sinks (release4:     |         |
+|              |                                              |          |                                              | 3.203 and 0.570 ns,        |         |
+|              |                                              |          |                                              | release3: 3.149 and 0.663  |         |
 |              |                                              |          |                                              | ns)                        |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 | E4 idle flop | The planned idle list held 52 flip-flops     | serious  | The idle budget is drawn from the netlist.   | the power check's idle     | pass    |

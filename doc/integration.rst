@@ -15,12 +15,9 @@ macros in a ring of 64 pads on a 2,680 µm square die. Configuration arrives
 in band, and the registers cannot be read from the board. The board sees the
 chip's state only through six status pins and the TAP.
 
-The design is not signed off. Measured figures come from run ``release4``,
-the run of release 1.3 (the folder of release 1.2's clean clone of commit
-4e758f3, in which ``make gds`` after commit 18ded81, which changed only the
-ECO stages' scripts, ran the ECO stages, the final stage and the GDS again,
-then ``make signoff`` after commit f53392c, which changed only the pending
-list), unless another run is named. These notes were written from the Otsego-T2MI
+The design is not signed off. Measured figures come from run ``release5``,
+the run of release 1.4 (``make signoff`` from a clean clone of commit
+3cd1e38 with an empty build folder), unless another run is named. These notes were written from the Otsego-T2MI
 specification and interface, the constraints, the sign-off open items and
 the run records, and nothing was run for them.
 
@@ -66,13 +63,13 @@ below.
 =======================================  ========  ===========  ==========
 Figure                                   Limit     Measured     Run
 =======================================  ========  ===========  ==========
-Insertion delay, latest                  3.5 ns    3.203 ns     release4
-Insertion delay, earliest                none      2.633 ns     release4
-Skew                                     0.6 ns    0.570 ns     release4
-``tx_clk`` divider clock, falling edge   none      2.758 ns     release4
+Insertion delay, latest                  3.5 ns    3.194 ns     release5
+Insertion delay, earliest                none      2.644 ns     release5
+Skew                                     0.6 ns    0.550 ns     release5
+``tx_clk`` divider clock, falling edge   none      2.750 ns     release5
 =======================================  ========  ===========  ==========
 
-The latest sink is ``u_core.u_fb_ctrl.g_bank[6].u_ram.rd_data[48]`` and the
+The latest sink is the status register ``core_st_tb_lock`` and the
 earliest ``u_core.u_scheduler.remaining[3]``. Both figures meet their limits
 (release 1.2, run ``release3``: 3.149 and 0.663 ns). The skew bears on hold
 inside the core, which sign-off met at every corner.
@@ -103,7 +100,7 @@ Load on each output, at most                10 pF
 
 Before pad mismatch and on-chip variation, this leaves 5.12 ns of setup
 margin and 3.21 ns of hold margin (Otsego-T2MI specification, section 4.2).
-The sign-off of run ``release4`` lists no miss on these outputs in any mode.
+The sign-off of run ``release5`` lists no miss on these outputs in any mode.
 Scan chain 1 starts on the falling-edge divider, so ``scan_out1`` changes on
 the rising edge, as ``scan_out0`` does.
 ``tx_clk`` is low during ``rst_n`` and first rises in core cycle 1 after
@@ -175,8 +172,8 @@ synchronizer and must not take two pins as one word (Otsego-T2MI interface,
 section 5.4). The constraints bound each path to 8.4 ns from the clock pin
 of its register into 10 pF, with clock latency left out. Measured from the
 ``clk`` pad, a change therefore reaches the pin within 8.4 ns plus the
-register's insertion delay (at most 3.203 ns in run ``release4``). Run
-``release4`` met the bound, and the project's check found every status pin
+register's insertion delay (at most 3.194 ns in run ``release5``). Run
+``release5`` met the bound, and the project's check found every status pin
 driven straight from a flip-flop.
 
 ``st_crc_err``, ``st_overflow`` and ``st_late`` are the sticky bits of
@@ -303,7 +300,7 @@ the stored frames, the index, the pending emission and both L1 copies. A
 leaves the run bit set.
 
 BIST passed on all 12 macros in the gate-level simulation of the final
-netlist of run ``release4``, within its sign-off (24 of 24 items).
+netlist of run ``release5``, within its sign-off (24 of 24 items).
 
 5.3 Scan
 --------
@@ -338,8 +335,8 @@ the next rising edge, both at the pins. The chain order, with each flop's
 clock edge, is written by the scan stage with the netlist.
 
 The shift simulation of the final netlist passed 2,785 bits through each
-chain (run ``release4``), and its sign-off met setup and hold in shift mode
-at every corner, and the ``scan_clk`` port skew (0.518 ns, limit 1.2 ns).
+chain (run ``release5``), and its sign-off met setup and hold in shift mode
+at every corner, and the ``scan_clk`` port skew (0.522 ns, limit 1.2 ns).
 
 6 Supplies and power
 ====================
@@ -357,7 +354,7 @@ at full load. The chip is one level, so the whole limit belongs to it. The
 drop is measured on the die from the core supply pads, and package and
 board drops are not in it.
 
-The static IR drop of run ``release4`` is given below as a share of 1.08 V.
+The static IR drop of run ``release5`` is given below as a share of 1.08 V.
 The sign-off reads it at its own full-load workload. The project's check
 reads it at 1.25 times full load, which is 3.60 mW of standard cells and
 macros, fed from the four VDD and four VSS pads.
@@ -365,8 +362,8 @@ macros, fed from the four VDD and four VSS pads.
 ============================  ==================  ==================  ======  ==========
 Workload                      VDD                 VSS                 Limit   Run
 ============================  ==================  ==================  ======  ==========
-full load, sign-off           0.523 mV (0.044%)   0.542 mV (0.045%)   1.6%    release4
-1.25 times full load          3.27 mV (0.30%)     2.87 mV (0.27%)     2%      release4
+full load, sign-off           0.523 mV (0.044%)   0.541 mV (0.045%)   1.6%    release5
+1.25 times full load          3.27 mV (0.30%)     2.87 mV (0.27%)     2%      release5
 ============================  ==================  ==================  ======  ==========
 
 The worst drop at 1.25 times full load lies near (1595, 1615) µm on VDD. The maps
@@ -384,19 +381,23 @@ corner.
 ==============  ==========  ============  ==========  ============  ======  ==========
 Workload        Slow        Of full load  Typical     Of full load  Limit   Run
 ==============  ==========  ============  ==========  ============  ======  ==========
-full load       2,839 µW    100%          3,452 µW    100%          none    release4
-partial load    1,817 µW    64.0%         2,191 µW    63.5%         40%     release4
-idle            1,339 µW    47.1%         1,601 µW    46.4%         15%     release4
+full load       2,838 µW    100%          3,451 µW    100%          none    release5
+partial load    1,817 µW    64.0%         2,192 µW    63.5%         40%     release5
+idle            1,339 µW    47.2%         1,602 µW    46.4%         15%     release5
 ==============  ==========  ============  ==========  ============  ======  ==========
 
 Both ratios miss their limits. Of the 1,339 µW in idle, the always-open
-branch behind ``u_cg_free`` draws 631 µW, the ungated ``core_clk`` network
-130 µW and the delay cells of the balance 134 µW. The figures rest on the
+branch behind ``u_cg_free`` draws 632 µW, the ungated ``core_clk`` network
+130 µW and the delay cells of the balance 134 µW. The part that the clock
+plan runs in every idle cycle whatever the layout (the ``core_clk`` root
+and trunk, the level 1 gates and their enable flip-flops, the ``ts_clk``
+and ``jtag_tck`` roots, the phase counter, the ``tx_clk`` divider and all
+leakage) is 347 µW, 12.2% of full load (``make power-floor``). The figures rest on the
 testbench's workloads and on the flow's extraction, read at the slow
 corner with its capacitance scaled by 1.12 as sign-off reads it (up to
 release 1.1 it was read unscaled there). No SRAM enable was high in
 109,673 idle cycles, and 99.5% of the flops (5,502 of 5,529) stand behind
-clock gates (run ``release4``).
+clock gates (run ``release5``).
 
 The power of the whole chip at the slow corner is split below. The macro
 figures rest on the kit's SRAM model and Liberty and are estimates.
@@ -404,14 +405,14 @@ figures rest on the kit's SRAM model and Liberty and are estimates.
 =====================  ===========  ===========  ===========  ==========
 Part                   Full         Partial      Idle         Run
 =====================  ===========  ===========  ===========  ==========
-standard cells         2,839 µW     1,817 µW     1,339 µW     release4
-macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release4
-pads                   8,519 µW     7,857 µW     7,573 µW     release4
-whole chip             11,397 µW    9,702 µW     8,936 µW     release4
+standard cells         2,838 µW     1,817 µW     1,339 µW     release5
+macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release5
+pads                   8,518 µW     7,857 µW     7,573 µW     release5
+whole chip             11,396 µW    9,702 µW     8,936 µW     release5
 =====================  ===========  ===========  ===========  ==========
 
 At the typical corner the whole chip drew 14,082 µW at full load and
-11,034 µW in idle (run ``release4``). The sign-off of run ``release4`` gives
+11,035 µW in idle (run ``release5``). The sign-off of run ``release5`` gives
 one power figure, 14.02 mW, read at the typical corner on its own workload.
 The pads' share fell from run ``release1`` (16,074 µW at full load, slow)
 with the routed layout; the cause was not looked into.
@@ -424,26 +425,25 @@ an abstract LEF, the extracted SPEF and the SDC beside it, and ``make
 views`` writes Liberty timing models at the slow, typical and fast corners.
 The slow and fast models are written from the extraction with its
 capacitance scaled as sign-off scales it. Views made from the layout of run
-``release4`` come from a layout that is not signed off.
+``release5`` come from a layout that is not signed off.
 
 8 Open items
 ============
 
-The sign-off of run ``release4`` did not pass: it ended open on one row.
+The sign-off of run ``release5`` did not pass: it ended open on one row.
 Every miss is listed below with its figure, and each has its row among the
-open items. The changes made since run ``release3`` closed the project's
-clock skew miss.
+open items.
 
 +----------------------------+--------------------------------------------------+----------------------------------+
-| Item                       | Figure (run ``release4``)                        | Limit or state                   |
+| Item                       | Figure (run ``release5``)                        | Limit or state                   |
 +============================+==================================================+==================================+
 | ``otsego_chip:routing:``   | the 44 port pins on the bond pads' TopMetal2 are | a fault of the check on signoff  |
 | ``top_layer``              | counted as nets above Metal5. No signal wire     | 1.6d, tried again with the same  |
 |                            | lies above Metal5 (runs ``flow5``, ``release1``, | result                           |
-|                            | ``release2``, ``flow12``, ``release3`` and       |                                  |
-|                            | ``release4``)                                    |                                  |
+|                            | ``release2``, ``flow12``, ``release3``,          |                                  |
+|                            | ``release4`` and ``release5``)                   |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
-| ``power_ratios``           | idle 47.1%, partial 64.0% of full-load           | 15% and 40%                      |
+| ``power_ratios``           | idle 47.2%, partial 64.0% of full-load           | 15% and 40%                      |
 |                            | standard-cell power at the slow corner           |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
 

@@ -51,9 +51,9 @@ extraction                  extraction: slow corner read from  without its slow 
                             the scaled file, tables written    .../x_slow.spef is missing", exit 1
 ir_handoff.tcl, corner      release3 final database: both      the same copied extraction: "cannot run,
 extraction                  rails reported (``release3.rst``)  .../x_slow.spef is missing", exit 1
-clock_tree.tcl, clock-pin   release4 final database, three     the same database with ``set_max_transition
-slew at every mode and      modes at three corners: worst      -clock_path 0.100`` added to a copy of
-corner                      0.115 ns at typical, no pin over   ``func.sdc``: 824 of 5,569 pins over at typical
+clock_tree.tcl, clock-pin   release4 final database, three     the same database with a clock-path slew limit
+slew at every mode and      modes at three corners: worst      of 0.100 ns added to a copy of ``func.sdc``:
+corner                      0.115 ns at typical, no pin over   824 of 5,569 pins over at typical
                             150 ps, pass; 0.171 ns slow and    and 3,852 at slow, fail; release4's clock stage
                             0.078 ns fast reported             database (estimated parasitics) with every
                                                                buffer that drives four or more flip-flops made

@@ -93,6 +93,14 @@ flow14         routed        -0.732    -5.952    +0.009    --        0      691,
 flow14         ECO           -0.323    -1.452    -0.099    --        0      707,088
 flow14         quick s-off   -0.087    --        +0.049    --        --     707,810
 release4       sign-off      +0.257    --        +0.047    --        0      703,757
+release5-pre   routed        -0.973    -8.579    +0.032    --        0      687,059
+order-check    cts           --        --        --        --        --     --
+release5       cts           +0.236    0.000     +0.080    --        --     674,979
+release5       global route  -0.635    -15.05    -0.083    0         --     679,535
+release5       routed        -0.921    -7.696    +0.032    --        0      687,075
+release5       ECO           -0.333    -2.204    +0.005    --        0      702,915
+release5       shift hold    +0.299    0.000     +0.048    --        0      703,528
+release5       sign-off      +0.148    --        +0.048    --        0      703,528
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -114,8 +122,19 @@ diag-route) with ``release1-power.rst``, the power table of the release run,
 eco-release2 and eco-flow12, and views-release2), ``release3.rst``
 with ``release3-power.rst``, the power table of release 1.2, ``flow14.rst``
 (which also covers eco-split, eco-window, free-gates, free-cluster and
-repeat-flow14), and ``release4.rst`` (which also covers repeat-release4) with ``release4-power.rst``, the power
-table of release 1.3.
+repeat-flow14), ``release4.rst`` (which also covers repeat-release4) with ``release4-power.rst``, the power
+table of release 1.3, and ``release5.rst`` (which also covers release5-pre,
+order-check, repeat-release5 and retry-routing-2) with
+``release5-power.rst``, the power table of release 1.4.
+
+``release5-pre`` was a clean clone of commit 5f629fa, stopped in its ECO
+once its routed figures differed from ``release4``'s on the same scan
+database; ``order-check`` ran the clock stage twice on that scan database
+from checkouts at paths of different lengths, which named the ts delay
+chains in different orders (``release5.rst``, section 4). From commit
+3cd1e38 the flow writes the same databases from any checkout path
+(``repeat-release5``). ``retry-routing-2`` ran sign-off's routing check
+alone on ``release4``'s database with signoff 1.6d: the same ``tool:`` row.
 
 The ``eco-window`` rows are the flow's reports of the layout that
 ``release4`` signed off. The ``flow14`` quick sign-off row ran only the
@@ -133,7 +152,7 @@ at global route before repair against -1.55 ns in ``flow5``. It was stopped
 there. Only the ts_rx change was kept.
 
 ``signoff.csv`` is written by ``signoff run signoff/otsego_chip.toml --record``
-and holds the main figures of the last run recorded, ``release4``.
+and holds the main figures of the last run recorded, ``release5``.
 
 From ``flow9`` on, the flow reads parasitics as sign-off does (kit vias,
 capacitance scaled 1.12 slow and 0.88 fast), so its WNS figures are not
