@@ -56,8 +56,10 @@ set supply 1.08
 # Core supply pads
 # ---------------------------------------------------------------
 
-# Each rail is fed only at the bond pads of its four core supply pads, one
-# on each side; every other shape of the rail floats
+# Each rail is fed only where its four core supply pads, one on each side,
+# join the core ring: at the pad end of the stub that joins each pad, the
+# last stub width of it, which lies on the pad's rail pin. Every other shape of the
+# rail floats.
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -67,6 +69,30 @@ proc pad_side {box} {
     west  [expr {[$box xMin] - [$die xMin]}] east  [expr {[$die xMax] - [$box xMax]}] \
     south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
   return [lindex [lsort -stride 2 -index 1 -real $distances] 0]
+}
+
+# The rail's wire nearest the pad's middle among those that run into it
+# across its core edge: the pad's own stub, or a ring stub that ends on it
+proc pad_stub {net pad_box side} {
+  set best ""
+  set x_middle [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set y_middle [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[$box xMax] <= [$pad_box xMin] || [$box xMin] >= [$pad_box xMax] ||
+          [$box yMax] <= [$pad_box yMin] || [$box yMin] >= [$pad_box yMax]} continue
+      if {$side in {north south}} {
+        set offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x_middle)}]
+      } else {
+        set offset [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y_middle)}]
+      }
+      if {$best eq "" || $offset < [lindex $best 0]} {
+        set best [list $offset $box]
+      }
+    }
+  }
+  return [lindex $best 1]
 }
 
 set rails {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
@@ -79,23 +105,21 @@ foreach {rail pad_master} $rails {
     set pad [$iterm getInst]
     if {[[$pad getMaster] getName] ne $pad_master} continue
     set pad_box [$pad getBBox]
-    set bond ""
-    foreach other [$net getITerms] {
-      set candidate [$other getInst]
-      if {![string match bondpad* [[$candidate getMaster] getName]]} continue
-      set box [$candidate getBBox]
-      if {[$box xMin] <= [$pad_box xMax] && [$box xMax] >= [$pad_box xMin] &&
-          [$box yMin] <= [$pad_box yMax] && [$box yMax] >= [$pad_box yMin]} {
-        set bond $candidate
-      }
+    set side [pad_side $pad_box]
+    set stub [pad_stub $net $pad_box $side]
+    if {$stub eq ""} { fail "cannot run, no wire of $rail joins [$pad getName] to the ring" }
+    set width [expr {$side in {north south} ? [$stub getDX] : [$stub getDY]}]
+    switch $side {
+      north { set x [expr {([$stub xMin] + [$stub xMax]) / 2.0}]; set y [expr {[$stub yMax] - $width / 2.0}] }
+      south { set x [expr {([$stub xMin] + [$stub xMax]) / 2.0}]; set y [expr {[$stub yMin] + $width / 2.0}] }
+      east  { set x [expr {[$stub xMax] - $width / 2.0}]; set y [expr {([$stub yMin] + [$stub yMax]) / 2.0}] }
+      west  { set x [expr {[$stub xMin] + $width / 2.0}]; set y [expr {([$stub yMin] + [$stub yMax]) / 2.0}] }
     }
-    if {$bond eq ""} { fail "cannot run, no bond pad on $rail beside [$pad getName]" }
-    set box [$bond getBBox]
-    lappend sides [pad_side $pad_box]
-    puts $stream [format "%.3f, %.3f, %.3f, %s" \
-      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-      [expr {[$box getDX] / double($dbu)}] [expr {$rail eq "VDD" ? $supply : 0.0}]]
-    puts "source: $rail [$pad getName] at [$bond getName], [pad_side $pad_box] side"
+    lappend sides $side
+    puts $stream [format "%.3f, %.3f, %.3f, %s" [expr {$x / $dbu}] [expr {$y / $dbu}] \
+      [expr {$width / double($dbu)}] [expr {$rail eq "VDD" ? $supply : 0.0}]]
+    puts [format "source: %s %s, %s side, stub end at (%.2f, %.2f) um on %s" $rail [$pad getName] $side \
+      [expr {$x / $dbu}] [expr {$y / $dbu}] [[$stub getTechLayer] getName]]
   }
   close $stream
   if {[lsort $sides] ne {east north south west}} {

@@ -40,6 +40,154 @@ add_pdn_connect -grid sram -layers [list $strap_layer TopMetal1]
 pdngen
 
 # ---------------------------------------------------------------
+# Supply pad stubs
+# ---------------------------------------------------------------
+
+# The ring's own pad stubs reach the pad ring's rails only east and west,
+# and mostly beside the supply pads rather than on them. Every core supply
+# pad that no ring stub reaches gets a stub of its own, straight from its
+# ring line onto its rail pin, with a via wherever the stub meets a line of
+# another layer.
+# VDD, the outer ring, goes on TopMetal2 onto the pad's TopMetal2 rail pin.
+# VSS, the inner ring, has only a TopMetal1 rail pin, and must pass the VDD
+# ring on the other layer: TopMetal1 under the north and south lines, and
+# TopMetal2 over the east and west lines, stepping down inside the pad.
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set stub_half [expr {round($pad_stub_width / 2.0 * $dbu)}]
+set stub_via  [$block findVia via6_7_10000_10000_5_5_1960_1960]
+if {$stub_via eq "NULL"} { error "pdn: no ring corner via to reuse for the pad stubs" }
+
+# Ring line of a net along one side, as {layer low high} across the side
+proc ring_line {net side} {
+  set vertical [expr {$side in {west east}}]
+  set best ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING"} continue
+      if {$vertical != ([$box getDX] < [$box getDY])} continue
+      set low  [expr {$vertical ? [$box xMin] : [$box yMin]}]
+      set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
+      if {$best eq "" || ($side in {north east} && $low > [lindex $best 1]) ||
+          ($side in {south west} && $low < [lindex $best 1])} {
+        set best [list [[$box getTechLayer] getName] $low $high]
+      }
+    }
+  }
+  return $best
+}
+
+# Rail pin of a pad on one layer, as {low high} across the side. The rail
+# is 15 um or more across, the bond-side pin 3 um.
+proc pad_rail {inst pin_name layer_name side} {
+  set vertical [expr {$side in {west east}}]
+  set limit [expr {10 * [[$inst getBlock] getDbUnitsPerMicron]}]
+  set rail ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne $pin_name} continue
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {[$layer getName] ne $layer_name} continue
+      if {$vertical ? [$box dx] < $limit : [$box dy] < $limit} continue
+      set rail [expr {$vertical ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+    }
+  }
+  return $rail
+}
+
+# Rectangle from a span across the side and one along it
+proc side_box {side across along} {
+  lassign $across a1 a2
+  lassign $along b1 b2
+  if {$side in {west east}} {
+    return [list $a1 $b1 $a2 $b2]
+  }
+  return [list $b1 $a1 $b2 $a2]
+}
+
+set pad_stubs {}
+foreach inst [by_name [$block getInsts] {$object getName}] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_IOPadVdd"} {
+    set net_name VDD
+  } elseif {$master eq "sg13g2_IOPadVss"} {
+    set net_name VSS
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  set distances [dict create west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  set vertical [expr {$side in {west east}}]
+
+  set net  [$block findNet $net_name]
+  set line [ring_line $net $side]
+
+  # A ring stub that already ends on this pad's rail joins it
+  set joined ""
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax] ||
+          [$wire yMax] <= [$box yMin] || [$wire yMin] >= [$box yMax]} continue
+      set joined $wire
+    }
+  }
+  if {$joined ne ""} {
+    puts [format "pad stub: %s %s side, joined by a ring stub at x %.2f to %.2f, y %.2f to %.2f um" \
+      [$inst getName] $side [expr {[$joined xMin] / double($dbu)}] [expr {[$joined xMax] / double($dbu)}] \
+      [expr {[$joined yMin] / double($dbu)}] [expr {[$joined yMax] / double($dbu)}]]
+    lappend pad_stubs $net_name:$side
+    continue
+  }
+  if {$net_name eq "VDD"} {
+    set stub_layer TopMetal2
+  } else {
+    set stub_layer [expr {$vertical ? "TopMetal2" : "TopMetal1"}]
+  }
+  set rail_layer [expr {$net_name eq "VDD" ? "TopMetal2" : "TopMetal1"}]
+  set rail [pad_rail $inst [string tolower $net_name] $rail_layer $side]
+  if {$line eq "" || $rail eq ""} { error "pdn: no ring line or rail pin for [$inst getName]" }
+  lassign $line line_layer line_low line_high
+
+  # Across the side: from the ring line's inner edge to the rail's far edge
+  if {$side in {north east}} {
+    set across [list $line_low [lindex $rail 1]]
+  } else {
+    set across [list [lindex $rail 0] $line_high]
+  }
+  set center [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+  set along  [list [expr {$center - $stub_half}] [expr {$center + $stub_half}]]
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer $stub_layer] {*}[side_box $side $across $along] STRIPE
+  set vias {}
+  if {$line_layer ne $stub_layer} {
+    lappend vias [expr {($line_low + $line_high) / 2}]
+  }
+  if {$rail_layer ne $stub_layer} {
+    lappend vias [expr {([lindex $rail 0] + [lindex $rail 1]) / 2}]
+  }
+  foreach position $vias {
+    if {$vertical} {
+      odb::dbSBox_create $swire $stub_via $position $center STRIPE
+    } else {
+      odb::dbSBox_create $swire $stub_via $center $position STRIPE
+    }
+  }
+  lassign [side_box $side $across $along] x1 y1 x2 y2
+  puts [format "pad stub: %s %s side, %s, %d vias, x %.2f to %.2f, y %.2f to %.2f um" [$inst getName] $side \
+    $stub_layer [llength $vias] [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
+    [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+  lappend pad_stubs $net_name:$side
+}
+if {[lsort $pad_stubs] ne [lsort {VDD:east VDD:north VDD:south VDD:west VSS:east VSS:north VSS:south VSS:west}]} {
+  error "pdn: supply pad stubs on [lsort $pad_stubs], expected one VDD and one VSS pad on each side"
+}
+
+# ---------------------------------------------------------------
 # Check
 # ---------------------------------------------------------------
 

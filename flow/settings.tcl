@@ -249,6 +249,7 @@ set rail_width         0.44
 set mesh_width         4.0
 set mesh_pitch         60.0
 set mesh_offset        30.0
+set pad_stub_width     10.0
 set strap_layer        Metal5
 set strap_width        2.0
 set strap_pitch        20.0
