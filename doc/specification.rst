@@ -550,7 +550,12 @@ near the south pads.
 --------------
 
 The grid is a TopMetal1 and TopMetal2 ring and mesh fed from the eight core
-supply pads. Metal1 rails feed the cells, and Metal5 straps over the macros
+supply pads, one VDD and one VSS pad on each side. Each pad is joined to its
+ring line by a stub onto the pad's rail pin. VDD, the outer ring, has
+TopMetal2 stubs. VSS has TopMetal1 stubs under the VDD ring on the north and
+south sides, and on the west and east sides the TopMetal2 stubs that the ring
+brings to the pad ring. The IR analyses feed each rail at the pad ends of its
+four stubs. Metal1 rails feed the cells, and Metal5 straps over the macros
 reach their Metal4 supply pins. A TopMetal2 line wider than 5 µm keeps 5 µm
 from any line that runs beside it for more than 50 µm, in straps and rings
 alike. Signals use Metal1 to Metal5. The chip is one level, so the whole static
