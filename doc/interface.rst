@@ -151,8 +151,13 @@ after any reset it starts in HUNT. After a packet completes, the next byte
 starts a new packet unless it is 0xFF, which is stuffing and sends ``ts_rx`` to
 HUNT until the next pointer target.
 
-An aborted baseband frame ends ABORTED (section 5.3). Any other aborted packet
-is dropped. Either sets ``STATUS.CRC_ERR``.
+The first 9 bytes of a T2-MI packet hold its header and, in a baseband frame,
+``frame_idx``, ``plp_id`` and ``intl_frame_start``. A packet aborted before
+all 9 have arrived is dropped whole. It stores no frame, writes nothing to an
+L1 copy, changes no L1 committed or valid mark and applies nothing. A baseband
+frame aborted at its 9th byte or later ends ABORTED (section 5.3), and any
+other packet aborted that late is dropped. Every abort sets
+``STATUS.CRC_ERR``.
 
 3 T2-MI packets
 ===============
@@ -265,8 +270,12 @@ their length.
 +--------+--------------------------+----------------------------------+----------------------------------+
 
 The resulting register writes are applied in packet order after the CRC has
-passed. ``TX_ID`` is compared while the packet is parsed. A packet whose loop or
-function lengths overrun ``ia_length`` is dropped whole.
+passed. ``TX_ID`` is compared while the packet is parsed. A packet is dropped
+whole and sets ``STATUS.CRC_ERR`` when ``ia_length`` runs past the payload, or
+when any ``function_loop_length`` or ``function_length`` is larger than the
+bytes of ``ia_length`` left after it, in any transmitter's entry and for any
+tag. A function that runs past its own entry but not past ``ia_length`` ends
+that entry, and the next entry follows.
 
 4 Registers
 ===========

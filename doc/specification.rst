@@ -965,12 +965,15 @@ word formats are given below.
 The reader tells data and control words apart by their position, from the
 length in the header. When a packet is lost part way (Otsego-T2MI interface,
 section 2), ``ts_rx`` completes the current group with zero words
-and writes ABORT in place of CONTINUE or END. If the 6-byte header is still
-incomplete, it is first completed with zero bytes, and the group size follows
-from the header as written. An abort therefore costs at most 9 writes. A 16-byte
-FIFO in ``ts_rx`` holds the bytes that arrive meanwhile, at most 9 plus a
-partial word, and ``ts_rx`` writes at most one word per ts_clk. The input then
-does not stall.
+and writes ABORT in place of CONTINUE or END. Data word 1 is held back until
+the packet's 9th byte arrives or its data ends. A packet lost before its 9th
+byte with data still to come is written as its header alone: data word 0 with
+the bytes received and zeros after them, data word 1 as zeros, so that
+``payload_len`` reads 0, and ABORT. The parser then reads no field that did not
+arrive and drops the packet. An abort costs at most 9 writes. A 16-byte FIFO in
+``ts_rx`` holds the bytes that arrive meanwhile, at most 9 plus a partial word,
+and ``ts_rx`` writes at most one word per ts_clk. The input then does not
+stall.
 
 If the elastic buffer is full on the ts side, the word is dropped and the
 packet is aborted as soon as there is room. With the drain of section 3.4 this

@@ -294,10 +294,15 @@ module t2mi_parse
   logic [7:0]  loop_left_next;
   ia_state_t   ia_state_next;
   logic        ia_function_done;
+  logic        ia_overrun;
 
   assign ia_left_next     = (ia_state == IA_LENGTH) ? serial_byte : ia_left - 8'd1;
   assign loop_left_next   = loop_left - 8'd1;
   assign ia_function_done = (ia_state == IA_BODY) && (body_left == 8'd1);
+
+  // A loop or function longer than the bytes of ia_length after its length
+  // byte, ia_left - 1, drops the packet
+  assign ia_overrun = (ia_state == IA_LOOP_LENGTH || ia_state == IA_FUNCTION_LENGTH) && (serial_byte >= ia_left);
 
   always_comb begin
     ia_state_next = ia_state;
@@ -660,6 +665,9 @@ module t2mi_parse
       if (serial_word && type_ia && ia_state != IA_DONE) begin
         ia_state <= ia_state_next;
         ia_left  <= ia_left_next;
+        if (ia_overrun) begin
+          malformed <= 1'b1;
+        end
         case (ia_state)
           IA_ID_HIGH: begin
             id_high <= serial_byte;

@@ -247,7 +247,8 @@ module ts_rx
   frame_state_t frame_state;
   logic         pointer_armed;
   logic [7:0]   pointer_left;
-  logic [2:0]   header_index;
+  logic [3:0]   header_index;
+  logic         word_held;
   logic [13:0]  data_left;
   logic [1:0]   crc_left;
   logic [1:0]   lane;
@@ -264,6 +265,8 @@ module ts_rx
   logic [31:0]  word_next;
   logic [13:0]  data_left_next;
   logic         last_data;
+  logic         length_open;
+  logic         partial_flag;
 
   logic         want_push;
   logic [1:0]   want_kind;
@@ -293,14 +296,20 @@ module ts_rx
   // Remaining data bytes follow the header as written so far
   always_comb begin
     case (header_index)
-      3'd4:    data_left_next = 14'd1 + {1'b0, event_data, 5'd0};
-      3'd5:    data_left_next = {1'b0, length_high, event_data[7:3]} + {13'd0, (event_data[2:0] != 3'd0)};
+      4'd4:    data_left_next = 14'd1 + {1'b0, event_data, 5'd0};
+      4'd5:    data_left_next = {1'b0, length_high, event_data[7:3]} + {13'd0, (event_data[2:0] != 3'd0)};
       default: data_left_next = data_left - 14'd1;
     endcase
   end
 
   // Decoded from registers to keep the adder out of the push path
-  assign last_data = (header_index == 3'd5) ? (length_high == 8'd0 && event_data == 8'd0) : (header_index != 3'd4 && data_left == 14'd1);
+  assign last_data = (header_index == 4'd5) ? (length_high == 8'd0 && event_data == 8'd0) : (header_index != 4'd4 && data_left == 14'd1);
+
+  // Word 1 waits for byte 8, the first of word 2. An abort before then
+  // writes it as zeros, so the header reads payload_len 0 and the parser
+  // drops the packet without reading fields that never arrived.
+  assign length_open  = word_held || (header_index > 4'd4 && header_index < 4'd8);
+  assign partial_flag = (lane != 2'd0) && !length_open;
 
   // Token request, at most one per cycle
   always_comb begin
@@ -311,14 +320,18 @@ module ts_rx
     if (event_lost && packet_open) begin
       want_push = 1'b1;
       want_kind = CW_ABORT;
-      want_flag = (lane != 2'd0);
+      want_flag = partial_flag;
     end else if (event_byte && !event_pointer && at_target && packet_open) begin
       want_push = 1'b1;
       want_kind = CW_ABORT;
-      want_flag = (lane != 2'd0);
+      want_flag = partial_flag;
+    end else if (event_byte && !event_pointer && !start_packet && frame_state == FRAME_DATA && word_held) begin
+      want_push = 1'b1;
     end else if (event_byte && !event_pointer && !start_packet && frame_state == FRAME_DATA) begin
-      want_push = (lane == 2'd3) || last_data;
+      want_push = (lane == 2'd3 && header_index != 4'd7) || last_data;
       want_word = word_next;
+    end else if (event_byte && !event_pointer && !start_packet && frame_state == FRAME_CRC && lane != 2'd0) begin
+      want_push = 1'b1;
     end else if (event_byte && !event_pointer && !start_packet && frame_state == FRAME_CRC) begin
       want_push = (crc_left == 2'd0);
       want_kind = CW_END;
@@ -350,7 +363,8 @@ module ts_rx
       frame_state   <= FRAME_HUNT;
       pointer_armed <= 1'b0;
       pointer_left  <= 8'd0;
-      header_index  <= 3'd0;
+      header_index  <= 4'd0;
+      word_held     <= 1'b0;
       data_left     <= 14'd0;
       crc_left      <= 2'd0;
       lane          <= 2'd0;
@@ -362,7 +376,8 @@ module ts_rx
       frame_state   <= FRAME_HUNT;
       pointer_armed <= 1'b0;
       pointer_left  <= 8'd0;
-      header_index  <= 3'd0;
+      header_index  <= 4'd0;
+      word_held     <= 1'b0;
       data_left     <= 14'd0;
       crc_left      <= 2'd0;
       lane          <= 2'd0;
@@ -395,7 +410,8 @@ module ts_rx
           crc          <= crc_byte(32'hFFFF_FFFF, event_data);
           word_acc     <= {event_data, 24'd0};
           lane         <= 2'd1;
-          header_index <= 3'd1;
+          header_index <= 4'd1;
+          word_held    <= 1'b0;
           data_left    <= 14'd5;
           length_high  <= 8'd0;
           frame_state  <= FRAME_DATA;
@@ -404,13 +420,21 @@ module ts_rx
         end else if (frame_state == FRAME_DATA) begin
           crc       <= crc_next;
           data_left <= data_left_next;
-          if (header_index == 3'd4) begin
+          if (header_index == 4'd4) begin
             length_high <= event_data;
           end
-          if (header_index != 3'd6) begin
-            header_index <= header_index + 3'd1;
+          if (header_index != 4'd8) begin
+            header_index <= header_index + 4'd1;
           end
-          if (lane == 2'd3 || last_data) begin
+          if (word_held) begin
+            word_acc  <= {event_data, 24'd0};
+            lane      <= 2'd1;
+            word_held <= 1'b0;
+          end else if (header_index == 4'd7 && !last_data) begin
+            word_acc  <= word_next;
+            lane      <= 2'd0;
+            word_held <= 1'b1;
+          end else if (lane == 2'd3 || last_data) begin
             word_acc <= 32'd0;
             lane     <= 2'd0;
           end else begin
@@ -424,6 +448,12 @@ module ts_rx
         end else if (frame_state == FRAME_CRC) begin
           crc      <= crc_next;
           crc_left <= crc_left - 2'd1;
+          // Last word of a packet whose data ends at byte 8, pushed one
+          // byte late behind the held word 1
+          if (lane != 2'd0) begin
+            word_acc <= 32'd0;
+            lane     <= 2'd0;
+          end
           if (crc_left == 2'd0) begin
             frame_state <= FRAME_BETWEEN;
           end
