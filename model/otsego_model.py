@@ -178,10 +178,14 @@ def signed(value, bits):
 
 
 def frame_relation(current, entry):
-    distance = (current - entry) % 4096
-    if distance == 0:
+    if entry == current:
         return 'equal'
-    return 'before' if distance < 2048 else 'after'
+    superframe = current >> 8
+    if entry >> 8 == superframe and entry & 0xFF > current & 0xFF:
+        return 'after'
+    if entry >> 8 == (superframe + 1) & 0xF:
+        return 'after'
+    return 'before'
 
 
 # ---------------------------------------------------------------
@@ -251,7 +255,10 @@ class Frame:
         self.end = end
         self.indices = indices
         self.context = None
+        self.disabled_context = None
         self.decision = None
+        self.stored_status = None
+        self.overrun = None
         self.fate = None
 
 
@@ -494,15 +501,20 @@ class FrontEnd:
         model = self.model
         data = packet.data
         received = len(data)
-        if packet.status == ABORTED and received < 6:
-            raise Ambiguous('packet aborted inside its header')
-        good = packet.status == GOOD
+        window = self.window(packet.end_index)
         kind = data[0]
+
+        # Aborted before frame_idx, plp_id and intl_frame_start: dropped whole
+        if packet.status == ABORTED and received < 9:
+            model.packets.append((kind, packet.status, window[0]))
+            model.status_set('CRC_ERR', window)
+            return
+
+        good = packet.status == GOOD
         superframe = data[2] >> 4
         bits = (data[4] << 8) | data[5]
         length = (bits + 7) // 8
         payload = bytes(data[6:6 + length])
-        window = self.window(packet.end_index)
         model.packets.append((kind, packet.status, window[0]))
         if not good:
             model.status_set('CRC_ERR', window)
@@ -561,33 +573,54 @@ class FrontEnd:
     def addressing(self, payload, window):
         tx_id = self.registers.read(TX_ID, window[0], window[1], 0xFFFF)
         end = 1 + payload[0]
-        if end != len(payload):
-            raise Ambiguous('individual addressing length disagrees with the packet')
+        if end > len(payload):
+            self.model.status_set('CRC_ERR', window)
+            return
+        if end < len(payload):
+            raise Ambiguous('individual addressing payload longer than ia_length')
+
+        # Any loop or function length past ia_length drops the packet, so writes wait for the end
+        writes = []
         position = 1
         while position < end:
+            if end - position < 3:
+                raise Ambiguous('transmitter entry cut by ia_length')
             identifier = int.from_bytes(payload[position:position + 2], 'big')
-            loop_end = position + 3 + payload[position + 2]
-            if loop_end > end:
-                raise Ambiguous('function loop runs past the packet')
+            loop_length = payload[position + 2]
             position += 3
+            if loop_length > end - position:
+                self.model.status_set('CRC_ERR', window)
+                return
+            loop_end = position + loop_length
             while position < loop_end:
+                if loop_end - position < 2:
+                    position = loop_end
+                    break
                 tag = payload[position]
                 size = payload[position + 1]
+                if size > end - position - 2:
+                    self.model.status_set('CRC_ERR', window)
+                    return
+
+                # A function past its loop ends the entry there, unapplied
+                if position + 2 + size > loop_end:
+                    position = loop_end
+                    break
                 body = payload[position + 2:position + 2 + size]
                 position += 2 + size
-                if position > loop_end:
-                    raise Ambiguous('function runs past its loop')
                 if identifier != tx_id:
                     continue
                 if tag == 0x00:
                     if size != 2:
                         raise Ambiguous('time offset function of odd length')
                     offset = signed(int.from_bytes(body, 'big'), 16)
-                    self.model.register_write(TX_OFFSET, offset & 0xFFFFFF, window)
+                    writes.append((TX_OFFSET, offset & 0xFFFFFF))
                 elif tag == 0x80:
                     if size != 5:
                         raise Ambiguous('register function of odd length')
-                    self.model.register_write(body[0], int.from_bytes(body[1:5], 'big'), window)
+                    writes.append((body[0], int.from_bytes(body[1:5], 'big')))
+        for address, data in writes:
+            self.model.register_write(address, data, window)
 
 
 # ---------------------------------------------------------------
@@ -841,15 +874,88 @@ class Model:
 
     def context_of(self, frame):
         early, late = frame.start
+        frame.disabled_context = None
         for context in range(self.num_plp):
             value = self.registers.read(PLP_MAP + context, early, late, 0x1FF)
-            if value & 0x100 and value & 0xFF == frame.plp_id:
+            if value & 0xFF != frame.plp_id:
+                continue
+            if value & 0x100:
                 return context
+            if frame.disabled_context is None:
+                frame.disabled_context = context
         return None
+
+    def word_arrivals(self, frame):
+        """Each data word that may be written: (early, late, certain)."""
+        window = self.frontend.window
+        indices = frame.indices
+        length = frame.length
+        received = len(indices)
+        if frame.status == ABORTED:
+            # ts_rx pads the open group of eight parser words, so fb_ctrl may get zero words after the abort
+            padded = min(32 * -(-(received + 9) // 32) - 9, length)
+        else:
+            received = length + 4
+            padded = length
+        arrivals = []
+        for word in range(-(-length // 8)):
+            first = 8 * word
+            last = min(first + 7, length - 1)
+            complete = min(first + 11, length + 3)
+            if complete < received:
+                arrivals.append((window(indices[last])[0], window(indices[complete])[1], True))
+            elif first < padded:
+                early = window(indices[first])[0] if first < received else frame.end[0]
+                arrivals.append((early, frame.end[1], False))
+        return arrivals
+
+    @staticmethod
+    def room(position, firsts, numbers, frees):
+        """Window in which the word at a position stops being in use by an older frame."""
+        target = position - (FB_WORDS - 1)
+        if target + SPACE_GUARD < 0:
+            return -math.inf, -math.inf
+        early, late = math.inf, -math.inf
+        if target - SPACE_GUARD < 0:
+            early = -math.inf
+        owners = range(bisect.bisect_right(firsts, max(target - SPACE_GUARD, 0)) - 1,
+                       bisect.bisect_right(firsts, target + SPACE_GUARD))
+        for owner in owners:
+            free_early, free_late = frees.get(numbers[owner], (math.inf, math.inf))
+            early = min(early, free_early)
+            late = max(late, free_late)
+        return early, late
+
+    def store(self, number, frame, first, firsts, numbers, frees, strict):
+        """Overrun and status word of an admitted frame, from the frees of older frames."""
+        overrun = None
+        certain = False
+        for word, (early, late, sure) in enumerate(self.word_arrivals(frame)):
+            room_early, room_late = self.room(first + word, firsts, numbers, frees)
+            if room_late + MARGIN <= early:
+                continue
+            if overrun is None:
+                overrun = early
+            if sure and (late + MARGIN < room_early or not strict and late < room_late):
+                certain = True
+                break
+        if overrun is not None and not certain:
+            if strict:
+                raise Ambiguous('frame %d data may arrive before its words are freed' % number)
+            overrun = None
+        status = ABORTED if certain else frame.status
+        need = -(-frame.length // 8) + 1
+        room_early, room_late = self.room(first + need - 1, firsts, numbers, frees)
+        written = (max(frame.end[0], room_early), max(frame.end[1], room_late))
+        return {'status': status, 'end': written, 'room': (room_early, room_late), 'overrun': overrun}
 
     def admit(self, frees, strict):
         decisions = []
-        admitted = []
+        storage = {}
+        firsts = []
+        numbers = []
+        position = 0
+        previous = None
         for number, frame in enumerate(self.frames):
             context = self.context_of(frame)
             if context is None:
@@ -857,59 +963,87 @@ class Model:
                 continue
             early = frame.start[0] - MARGIN
             late = frame.start[1] + MARGIN
-            need = -(-frame.length // 8) + 1
-            used_most = used_least = 0
+
+            # Index entries in use
             count_most = count_least = 0
-            for other, other_need in admitted:
+            for other in numbers:
                 free_early, free_late = frees.get(other, (math.inf, math.inf))
                 if not free_late < early:
-                    used_most += other_need
                     count_most += 1
                 if not free_early <= late:
-                    used_least += other_need
                     count_least += 1
-            fits_most = FB_WORDS - used_most >= need and count_most < INDEX_ENTRIES
-            fits_least = FB_WORDS - used_least >= need and count_least < INDEX_ENTRIES
-            if strict:
-                if fits_most != fits_least:
-                    raise Ambiguous('frame %d admission depends on release timing' % number)
-                if fits_most and FB_WORDS - used_most - need < SPACE_GUARD:
-                    raise Ambiguous('frame %d fits the frame buffer by too few words' % number)
-                if not fits_most and count_least < INDEX_ENTRIES and \
-                        need - (FB_WORDS - used_least) < SPACE_GUARD:
-                    raise Ambiguous('frame %d misses the frame buffer by too few words' % number)
-            if fits_most:
-                decisions.append(context)
-                admitted.append((number, need))
-            else:
+
+            # Status word of the previous frame still waiting for room
+            waiting_most = waiting_least = False
+            if previous is not None:
+                room_early, room_late = storage[previous]['room']
+                waiting_most = not room_late < early
+                waiting_least = not room_early <= late
+            surely = count_most < INDEX_ENTRIES and not waiting_most
+            possibly = count_least < INDEX_ENTRIES and not waiting_least
+            if strict and surely != possibly:
+                raise Ambiguous('frame %d admission depends on release timing' % number)
+            if not surely:
                 decisions.append('overflow')
-        return decisions
+                continue
+            storage[number] = self.store(number, frame, position, firsts, numbers, frees, strict)
+            firsts.append(position)
+            numbers.append(number)
+            position += -(-frame.length // 8) + 1
+            previous = number
+            decisions.append(context)
+        return decisions, storage
 
     def admit_and_release(self):
         decisions = [self.context_of(frame) for frame in self.frames]
         decisions = ['no_context' if decision is None else decision for decision in decisions]
+        storage = {number: {'status': frame.status, 'end': frame.end, 'room': (-math.inf, -math.inf),
+                            'overrun': None}
+                   for number, frame in enumerate(self.frames)}
         for _ in range(50):
-            outcome = self.release(decisions, strict=False)
+            outcome = self.release(decisions, storage, strict=False)
             updated = self.admit(outcome['frees'], strict=False)
-            if updated == decisions:
+            if updated == (decisions, storage):
                 break
-            decisions = updated
+            decisions, storage = updated
         else:
             raise Ambiguous('frame admission does not settle')
-        decisions = self.admit(outcome['frees'], strict=True)
-        outcome = self.release(decisions, strict=True)
-        for frame, decision in zip(self.frames, decisions):
+        decisions, storage = self.admit(outcome['frees'], strict=True)
+        outcome = self.release(decisions, storage, strict=True)
+        for number, (frame, decision) in enumerate(zip(self.frames, decisions)):
             frame.decision = decision
             if decision == 'overflow':
                 self.status['OVERFLOW'].append(frame.start[0])
             if isinstance(decision, int):
                 frame.context = decision
+                frame.stored_status = storage[number]['status']
+                frame.overrun = storage[number]['overrun']
+                if frame.overrun is not None:
+                    self.status['OVERFLOW'].append(frame.overrun)
             else:
                 frame.fate = ('dropped', decision)
         self.status['LATE'].extend(outcome['late'])
         self.exp = outcome['exp']
         self.p1 = outcome['p1']
         self.output_end = outcome['end']
+
+    def statistics(self):
+        """STATS counters of each context at the end of the run."""
+        counts = [{'stored': 0, 'released': 0, 'discarded': 0, 'bad': 0} for _ in range(self.num_plp)]
+        for frame in self.frames:
+            if frame.context is None:
+                if frame.decision == 'no_context' and frame.disabled_context is not None:
+                    counts[frame.disabled_context]['discarded'] += 1
+                continue
+            count = counts[frame.context]
+            count['stored'] += 1
+            if frame.stored_status != GOOD:
+                count['bad'] += 1
+            if frame.fate[0] in ('released', 'cut'):
+                count['released'] += 1
+            elif frame.fate[0] == 'discarded':
+                count['discarded'] += 1
+        return counts
 
     # L1 copies
 
@@ -951,7 +1085,7 @@ class Model:
 
     # Release walk and output
 
-    def release(self, decisions, strict):
+    def release(self, decisions, storage, strict):
         registers = self.registers
         exp = []
         p1 = []
@@ -1018,21 +1152,26 @@ class Model:
                 time_late += count * BYTE_CYCLES_SLOW + OUTPUT_OVERHEAD
 
             # Walk from the index tail
+            # The walk takes an entry only once the frame before it has sent its END.
+            walk_early = start
             while tail < len(entries):
-                frame = self.frames[entries[tail]]
+                number = entries[tail]
+                frame = self.frames[number]
+                status = storage[number]['status']
+                written = storage[number]['end']
                 arrive_early, arrive_late = frame.start
                 if arrive_early - MARGIN > boundary:
                     break
                 relation = frame_relation(item['number'], frame.number)
                 if relation == 'after':
                     break
-                free_start = max(start, arrive_early)
-                if relation != 'equal' and frame.end[1] + MARGIN >= free_start:
+                free_start = max(walk_early, arrive_early)
+                if relation != 'equal' and written[1] + MARGIN >= free_start:
                     ambiguous('frame %03X discarded while its data is still arriving' % frame.number)
                 if arrive_late + MARGIN >= boundary:
                     if relation == 'equal':
                         ambiguous('frame %03X arrives at the end of its T2 frame' % frame.number)
-                    frees[entries[tail]] = (free_start, math.inf)
+                    frees[number] = (free_start, math.inf)
                     frame.fate = ('discarded', 'late')
                     late.append(free_start)
                     tail += 1
@@ -1040,59 +1179,62 @@ class Model:
                 decide_late = max(time_late, arrive_late) + OUTPUT_OVERHEAD
                 if relation == 'before':
                     time_late += DISCARD_CYCLES
-                    frees[entries[tail]] = (free_start, decide_late + DISCARD_CYCLES)
+                    frees[number] = (free_start, decide_late + DISCARD_CYCLES)
                     frame.fate = ('discarded', 'late')
                     late.append(free_start)
                     tail += 1
                     continue
-                context = decisions[entries[tail]]
+                context = decisions[number]
                 enable = registers.read(PLP_MAP + context, free_start, decide_late, 0x100)
                 if not enable:
-                    if frame.end[1] + MARGIN >= free_start:
+                    if written[1] + MARGIN >= free_start:
                         ambiguous('frame %03X discarded while its data is still arriving' % frame.number)
                     time_late += DISCARD_CYCLES
-                    frees[entries[tail]] = (free_start, decide_late + DISCARD_CYCLES)
+                    frees[number] = (free_start, decide_late + DISCARD_CYCLES)
                     frame.fate = ('discarded', 'disabled')
                     tail += 1
                     continue
-                if frame.status == ABORTED:
+                if status == ABORTED:
                     ambiguous('aborted frame %03X would be released' % frame.number)
                 start_early = max(time_early, arrive_early)
                 start_late = max(time_late, arrive_late) + OUTPUT_OVERHEAD
-                plp_id = registers.read(PLP_MAP + context, free_start, start_late, 0xFF)
                 count = frame.length + 5
-                end_early = max(start_early + count * BYTE_CYCLES, frame.end[0])
-                end_late = max(start_late + count * BYTE_CYCLES_SLOW, frame.end[1] + OUTPUT_OVERHEAD)
+                end_early = max(start_early + count * BYTE_CYCLES, written[0])
+                end_late = max(start_late + count * BYTE_CYCLES_SLOW, written[1] + OUTPUT_OVERHEAD)
                 length = frame.length
-                exp.append((TAG_BBHDR << 8) | plp_id)
-                exp.append((TAG_BBHDR << 8) | (frame.number & 0xFF))
-                exp.append((TAG_BBHDR << 8) | (frame.intl << 7) | (length >> 8))
-                exp.append((TAG_BBHDR << 8) | (length & 0xFF))
 
                 # Cut at the next T2 frame or FEF start
                 if end_late + MARGIN > boundary:
-                    sent = self.cut_window(frame, start_early, start_late, boundary)
-                    if sent is None:
+                    outcome = self.cut_outcome(frame, status, written, start_early, start_late, boundary)
+                    if outcome is None:
                         ambiguous('frame %03X may or may not be cut at cycle %d' % (frame.number, boundary))
-                        sent = (0, length)
-                    exp.extend((TAG_BBDATA << 8) | value for value in frame.data[:sent[0]])
-                    exp.extend(CUT_WINDOW | (TAG_BBDATA << 8) | value for value in frame.data[sent[0]:sent[1]])
-                    exp.append((TAG_END << 8) | CUT)
-                    frees[entries[tail]] = (start_early, boundary + DISCARD_CYCLES)
-                    frame.fate = ('cut', item['number'], item['start'])
+                        outcome = ('cut', 0, length)
                     late.append(boundary)
                     time_late = boundary - MARGIN
                     tail += 1
+                    if outcome[0] == 'unsent':
+                        frees[number] = (free_start, boundary + DISCARD_CYCLES)
+                        frame.fate = ('discarded', 'late')
+                        break
+                    surely, possibly = outcome[1:]
+                    exp.extend(self.header(frame, registers.read(PLP_MAP + context, start_early, start_late, 0xFF)))
+                    exp.extend((TAG_BBDATA << 8) | value for value in frame.data[:surely])
+                    exp.extend(CUT_WINDOW | (TAG_BBDATA << 8) | value for value in frame.data[surely:possibly])
+                    exp.append((TAG_END << 8) | CUT)
+                    frees[number] = (start_early, boundary + DISCARD_CYCLES)
+                    frame.fate = ('cut', item['number'], item['start'])
                     break
 
+                exp.extend(self.header(frame, registers.read(PLP_MAP + context, start_early, start_late, 0xFF)))
                 exp.extend((TAG_BBDATA << 8) | value for value in frame.data[:length])
                 if len(frame.data) < length:
                     exp.extend((TAG_BBDATA << 8) for _ in range(length - len(frame.data)))
-                exp.append((TAG_END << 8) | frame.status)
-                frees[entries[tail]] = (start_early, end_late + DISCARD_CYCLES)
+                exp.append((TAG_END << 8) | status)
+                frees[number] = (start_early, end_late + DISCARD_CYCLES)
                 frame.fate = ('released', item['number'], item['start'])
                 time_early = end_early
                 time_late = end_late
+                walk_early = end_early
                 tail += 1
 
             if time_late + MARGIN > boundary:
@@ -1103,16 +1245,28 @@ class Model:
             ambiguous('output still running at the end of the run')
         return {'exp': exp, 'p1': p1, 'frees': frees, 'late': late, 'end': output_end}
 
+    @staticmethod
+    def header(frame, plp_id):
+        length = frame.length
+        return [(TAG_BBHDR << 8) | plp_id,
+                (TAG_BBHDR << 8) | (frame.number & 0xFF),
+                (TAG_BBHDR << 8) | (frame.intl << 7) | (length >> 8),
+                (TAG_BBHDR << 8) | (length & 0xFF)]
 
-    def cut_window(self, frame, start_early, start_late, boundary):
-        """Data bytes of a frame sent before its cut: (surely, possibly), or None if the cut is not certain."""
+    def cut_outcome(self, frame, status, written, start_early, start_late, boundary):
+        """What a frame taken before a cut sends: ('unsent',), ('cut', surely, possibly) data bytes, or
+        None if that is not certain."""
         window = self.frontend.window
         indices = frame.indices
         length = frame.length
-        if frame.status == ABORTED or len(indices) < length + 4:
+
+        # No byte at all unless the first BBHDR byte goes out before the cut
+        if start_early >= boundary + MARGIN:
+            return ('unsent',)
+        if status == ABORTED or len(indices) < length + 4:
             return None
 
-        # Header out before the cut
+        # Whole header out before the cut
         time_early = start_early + 4 * BYTE_CYCLES
         time_late = start_late + 4 * BYTE_CYCLES_SLOW
         if time_late + MARGIN > boundary:
@@ -1129,10 +1283,12 @@ class Model:
                 surely = byte + 1
             if time_early < boundary + MARGIN:
                 possibly = byte + 1
-        end_early = max(time_early + BYTE_CYCLES, frame.end[0])
+
+        # An END still owed at the cut reads CUT, even with every data byte out
+        end_early = max(time_early + BYTE_CYCLES, written[0])
         if end_early < boundary + MARGIN:
             return None
-        return surely, possibly
+        return ('cut', surely, possibly)
 
 
 def run(lines, ts_start, pps, end_cycle, num_plp=NUM_PLP):

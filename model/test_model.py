@@ -48,6 +48,43 @@ def frames_out(exp):
     return frames
 
 
+# ---------------------------------------------------------------
+# Directed streams
+# ---------------------------------------------------------------
+
+# One second is 1000 periods, so period p holds time (p // 1000, 7 * (p % 1000)) with no PPS
+WRAP = 7000
+
+
+def prologue(writes=(), l1=None):
+    stream = t2mi.Stream(TS_START)
+    stream.preamble()
+    stream.put([t2mi.register_packet([(model.SUBSEC_WRAP, WRAP)] + list(writes))])
+    if l1 is not None:
+        stream.put([t2mi.l1_current_packet(*l1)])
+    return stream
+
+
+def stamp(superframe, period):
+    return t2mi.timestamp_packet(period // 1000, 7 * (period % 1000), superframe)
+
+
+def parsed(stream):
+    """The frames of a stream as the parser sees them, with no schedule."""
+    lines = stream.playout.lines
+    result = model.Model(lines, TS_START, [], 1)
+    result.frontend.run(lines)
+    return result
+
+
+def tags(exp):
+    return [value >> 8 & 7 for value in exp]
+
+
+def short_l1(size=40):
+    return bytes(range(21)), bytes(range(100, 100 + size)), bytes(range(8))
+
+
 class KnownAnswers(unittest.TestCase):
 
     def test_crc32_mpeg2(self):
@@ -129,6 +166,201 @@ class KnownAnswers(unittest.TestCase):
         data = bytes(value & 0xFF for value in result.exp[start:end])
         self.assertEqual(data, t2mi.bbframe_content(0, 879)[:end - start])
         self.assertEqual(result.exp[end + 1], 0x902)
+
+    # Cut at a T2 frame start
+
+    def test_cut_end_is_the_last_byte_before_the_p1(self):
+        stream = prologue([(model.FRAME_LEN, 60), (model.FRAMES_PER_SF, 2)], short_l1())
+        stream.put([t2mi.baseband_packet(0, 1000, 0, 0, 1)])
+        stream.put([stamp(1, 2000)])
+        result = model.run(stream.playout.lines, TS_START, [], 45000)
+        self.assertEqual(result.p1, [2000, 2060])
+        self.assertEqual(result.frames[0].fate, ('cut', 0x100, 2000))
+        end = tags(result.exp).index(model.TAG_END)
+        self.assertEqual(result.exp[end], (model.TAG_END << 8) | model.CUT)
+        self.assertEqual(result.exp[end + 1] >> 8, 0x9)
+        start = tags(result.exp).index(model.TAG_BBHDR) + 4
+        self.assertLess(end - start, 400)
+        self.assertIn(13 * 2060, result.status['LATE'])
+        self.assertEqual(result.statistics()[0], {'stored': 1, 'released': 1, 'discarded': 0, 'bad': 0})
+
+    def test_frame_with_only_its_end_left_is_cut(self):
+        # The CRC of a 174-byte frame is in the next TS packet, which comes after the next frame start
+        stream = prologue([(model.FRAME_LEN, 200), (model.FRAMES_PER_SF, 2)])
+        stream.put([stamp(1, 2000)])
+        stream.idle_until(13 * 2000 + 100)
+        ts_packets, _ = stream.mux.pack([t2mi.baseband_packet(0, 174, 0, 0, 1)])
+        stream.send_ts(ts_packets[:1])
+        stream.idle_until(13 * 2200 + 500)
+        stream.send_ts(ts_packets[1:])
+        result = model.run(stream.playout.lines, TS_START, [], 13 * 2400 + 3000)
+        self.assertEqual(result.frames[0].fate, ('cut', 0x100, 2000))
+        end = tags(result.exp).index(model.TAG_END)
+        self.assertEqual(result.exp[end], (model.TAG_END << 8) | model.CUT)
+        self.assertEqual(result.exp[end + 1] >> 8, 0x9)
+        start = tags(result.exp).index(model.TAG_BBHDR) + 4
+        self.assertEqual(bytes(value & 0xFF for value in result.exp[start:end]), t2mi.bbframe_content(0, 174))
+
+        # Only the last word may wait for the CRC, so only its bytes may give way to the END
+        window = [value for value in result.exp[start:end] if value & model.CUT_WINDOW]
+        self.assertEqual(len(window), 174 - 168)
+        self.assertIn(13 * 2200, result.status['LATE'])
+        self.assertEqual(result.statistics()[0]['released'], 1)
+
+    def test_frame_without_its_header_out_sends_nothing(self):
+        stream = prologue()
+        stream.put([t2mi.baseband_packet(0, 64, 0, 0, 1)])
+        result = parsed(stream)
+        frame = result.frames[0]
+        boundary = 13 * 2000
+        self.assertEqual(result.cut_outcome(frame, model.GOOD, frame.end, boundary + model.MARGIN,
+                                            boundary + 2 * model.MARGIN, boundary), ('unsent',))
+        self.assertIsNone(result.cut_outcome(frame, model.GOOD, frame.end, boundary - 10, boundary + 100, boundary))
+
+    # Release walk classes
+
+    def test_frame_relation_is_bounded_to_the_next_superframe(self):
+        relation = model.frame_relation
+        self.assertEqual(relation(0x300, 0x300), 'equal')
+        for entry in (0x301, 0x3FF, 0x400, 0x4FF):
+            self.assertEqual(relation(0x300, entry), 'after')
+        for entry in (0x2FF, 0x200, 0x500, 0xB00, 0x000):
+            self.assertEqual(relation(0x300, entry), 'before')
+        self.assertEqual(relation(0xF05, 0x003), 'after')
+        self.assertEqual(relation(0xF05, 0xF04), 'before')
+        self.assertEqual(relation(0x0FF, 0xFFF), 'before')
+
+    def test_stray_entry_does_not_hold_the_walk(self):
+        stream = prologue([(model.FRAME_LEN, 60), (model.FRAMES_PER_SF, 2)])
+        stream.put([t2mi.baseband_packet(0, 16, 0, 0, 11)])
+        serial = 1
+        periods = [2000, 2200, 2400]
+        for superframe, period in zip((3, 4, 5), periods):
+            stream.idle_until(13 * (period - 200) + 400)
+            packets = [stamp(superframe, period)]
+            for frame_idx in (0, 0, 1, 1):
+                packets.append(t2mi.baseband_packet(serial, 16, frame_idx, serial % 4, superframe))
+                serial += 1
+            stream.put(packets)
+        result = model.run(stream.playout.lines, TS_START, [], 13 * 2600)
+        self.assertEqual(result.p1, [2000, 2060, 2200, 2260, 2400, 2460])
+        self.assertEqual(result.frames[0].fate, ('discarded', 'late'))
+        for frame in result.frames[1:]:
+            start = periods[(frame.number >> 8) - 3] + 60 * (frame.number & 0xFF)
+            self.assertEqual(frame.fate, ('released', frame.number, start))
+        self.assertEqual([status for _, _, status in frames_out(result.exp)], [model.GOOD] * 12)
+
+    # Admission and room in the frame buffer
+
+    def test_five_long_frames_with_6_ms_stored(self):
+        def build(period):
+            stream = prologue([(model.FRAME_LEN, 8000), (model.FRAMES_PER_SF, 1)])
+            stream.put([stamp(1, period)])
+            stream.set_duty(40, 216)
+            stream.put([t2mi.baseband_packet(serial, 6730, 0, serial, 1) for serial in range(5)])
+            return stream
+
+        indices = parsed(build(0)).frames[4].indices
+        period = int(model.FrontEnd.window(parsed(build(0)).frontend, indices[3080])[0]) // 13
+        stream = build(period)
+        result = model.run(stream.playout.lines, TS_START, [], 13 * period + 100000)
+        before = sum(1 for frame in result.frames for index in frame.indices[:frame.length]
+                     if result.frontend.window(index)[0] < 13 * period)
+        self.assertEqual(before, 30000)
+        self.assertEqual(result.p1, [period])
+        self.assertEqual([frame.fate[0] for frame in result.frames], ['released'] * 5)
+        self.assertEqual([status for _, _, status in frames_out(result.exp)], [model.GOOD] * 5)
+        self.assertEqual(result.status['OVERFLOW'], [])
+
+    def test_overrun_frame_ends_aborted_and_holds_admission(self):
+        stream = prologue([(model.FRAME_LEN, 8000), (model.FRAMES_PER_SF, 1)])
+        packets = [t2mi.baseband_packet(serial, 6730, 0, serial, 2) for serial in range(4)]
+        packets.append(t2mi.baseband_packet(4, 6730, 0, 4, 1))
+        packets.append(t2mi.baseband_packet(5, 384, 0, 5, 2))
+        stream.put(packets)
+        period = int(stream.now()) // 13 + 300
+        stream.put([stamp(2, period)])
+        stream.idle_until(13 * period + 25000)
+        stream.put([t2mi.baseband_packet(6, 384, 0, 6, 2)])
+        result = model.run(stream.playout.lines, TS_START, [], 13 * period + 80000)
+        self.assertEqual([data[:4] for _, data, _ in frames_out(result.exp)],
+                         [serial.to_bytes(4, 'big') for serial in (0, 1, 2, 3, 6)])
+        self.assertEqual([frame.fate[0] for frame in result.frames[:4] + result.frames[6:]], ['released'] * 5)
+        self.assertEqual(result.frames[5].fate, ('dropped', 'overflow'))
+        self.assertEqual(len(result.status['OVERFLOW']), 2)
+        overrun = result.frames[4]
+        self.assertEqual(overrun.status, model.GOOD)
+        self.assertEqual(overrun.stored_status, model.ABORTED)
+        self.assertEqual(overrun.fate, ('discarded', 'late'))
+        self.assertEqual(result.statistics()[4], {'stored': 1, 'released': 0, 'discarded': 1, 'bad': 1})
+        self.assertEqual(result.statistics()[5], {'stored': 0, 'released': 0, 'discarded': 0, 'bad': 0})
+
+    # Packets aborted in their header
+
+    def aborted_in_header(self, packet, received, l1=None):
+        stream = prologue([(model.FRAME_LEN, 100), (model.FRAMES_PER_SF, 1)], l1)
+        stream.put([t2mi.auxiliary_packet(183 - received), packet], drop=(1,))
+        stream.put([stamp(1, 2000)])
+        return model.run(stream.playout.lines, TS_START, [], 13 * 2100 + 2000)
+
+    def test_baseband_packet_aborted_in_its_header_is_dropped(self):
+        for received in range(1, 9):
+            with self.subTest(received=received):
+                result = self.aborted_in_header(t2mi.baseband_packet(0, 400, 0, 2, 1), received)
+                self.assertEqual(result.frames, [])
+                self.assertEqual(len(result.status['CRC_ERR']), 1)
+                self.assertEqual(result.p1, [2000])
+                self.assertNotIn(model.TAG_BBHDR, tags(result.exp))
+
+    def test_l1_packet_aborted_in_its_header_leaves_the_next_copy(self):
+        # The update is long enough to continue past the lost TS packet into one without a pointer field
+        pre, conf, dynamic = short_l1()
+        update = t2mi.l1_current_packet(bytes(21), bytes(400), dynamic)
+        result = self.aborted_in_header(update, 7, (pre, conf, dynamic))
+        self.assertEqual(len(result.status['CRC_ERR']), 1)
+        sent = bytes(value & 0xFF for value in result.exp if value >> 8 & 7 == model.TAG_L1PRE)
+        self.assertEqual(sent, pre)
+
+    # BBHDR plp_id
+
+    def test_bbhdr_plp_id_is_read_when_the_header_goes_out(self):
+        l1 = (bytes(range(21)), bytes(600), bytes(range(71)))
+        stream = prologue([(model.FRAME_LEN, 400), (model.FRAMES_PER_SF, 1)], l1)
+        stream.put([t2mi.baseband_packet(0, 40, 0, 0, 1), stamp(1, 2000)])
+        stream.idle_until(13 * 2000 + 400)
+        stream.put([t2mi.register_packet([(model.PLP_MAP, 0x132)])])
+        result = model.run(stream.playout.lines, TS_START, [], 13 * 2400 + 2000)
+        self.assertEqual(len(result.exp), 50 + 696 + 45)
+        start = tags(result.exp).index(model.TAG_BBHDR)
+        self.assertEqual(start, 50 + 696)
+        self.assertEqual([value & 0xFF for value in result.exp[start:start + 4]], [0x32, 0x00, 0x00, 0x28])
+
+    # Individual addressing
+
+    def addressing(self, body):
+        stream = prologue([(model.FRAME_LEN, 100), (model.FRAMES_PER_SF, 1)])
+        stream.put([t2mi.t2mi_packet(model.TYPE_ADDRESSING, bytes.fromhex(body))])
+        stream.put([stamp(1, 2000)])
+        return model.run(stream.playout.lines, TS_START, [], 13 * 2300)
+
+    def test_addressing_overruns_drop_the_packet(self):
+        bodies = {
+            'loop past ia_length': '07 0000 05 0002 02BC',
+            'ia_length past the payload': '09 0000 04 0002 02BC',
+            'function of another transmitter': '0E 0DEF 04 050A AABB 0000 04 0002 02BC',
+            'unhandled function of this one': '0E 0000 04 050A AABB 0000 04 0002 02BC',
+        }
+        for name, body in bodies.items():
+            with self.subTest(name):
+                result = self.addressing(body)
+                self.assertEqual(result.p1, [2000])
+                self.assertEqual(len(result.status['CRC_ERR']), 1)
+                self.assertNotIn(model.TX_OFFSET, [event[2] for event in result.events if event[0] == 'register'])
+
+    def test_function_past_its_loop_ends_the_entry(self):
+        result = self.addressing('0D 0DEF 03 0504 EE 0000 04 0002 02BC')
+        self.assertEqual(result.p1, [2100])
+        self.assertEqual(result.status['CRC_ERR'], [])
 
     def test_timestamp_at_its_emission_is_refused(self):
         lines = short_stream()

@@ -463,16 +463,17 @@ def case_errors():
     truncated = case.frame(6730, 0, 3, 0)[:300]
     case.put([truncated, case.stamp(2, second), case.frame(879, 0, 0, 2), case.frame(1329, 0, 1, 2)])
 
-    # a late timestamp, then superframe 3
+    # a late timestamp, then superframe 5
     third = second + frame_len + 1500
     case.idle_until(PERIOD_CYCLES * (second + frame_len + 100) + 1000)
-    case.put([case.stamp(3, second + frame_len + 100)])
+    case.put([case.stamp(5, second + frame_len + 100)])
     case.idle_until(case.now() + 1000)
-    case.put([case.frame(384, 0, 2, 3), case.stamp(3, third)])
+    case.put([case.frame(384, 0, 2, 5), case.stamp(5, third)])
 
     # Superframe 6: sixteen T2 frames, each ending in a stored frame that is still being sent at the next
     # T2 frame start, and the last at the FEF start. The short frame ahead of each cut frame moves the cut
-    # through every byte of a frame buffer word, in both phases of tx_clk.
+    # through every byte of a frame buffer word, in both phases of tx_clk. The frames are stored during
+    # superframe 5, so the walk holds at them as frames of the next superframe.
     cut_len = 81
     case.idle_until(PERIOD_CYCLES * third + 2000)
     packets = []
@@ -498,15 +499,20 @@ def case_errors():
     case.idle_until(PERIOD_CYCLES * (seventh + 2 * arrive_len) + 1000)
     case.write([(FRAME_LEN, frame_len), (FRAMES_PER_SF, 1)])
 
-    # frame buffer full: four aborted 64800 frames hold 3372 words, and the last frame fits by 4 words, so a
-    # word that a cut left in use overflows it
+    # Frame buffer full. Four aborted 64800 frames hold 3,372 words until superframe 4 discards them. The
+    # next frame ends 4 words short of the full mark, so five words that a cut left in use would hold back
+    # its status word. The frame after it is overrun and ends ABORTED, the one behind that is dropped while
+    # the ABORTED status word waits for room, and a frame after the frame start is stored again.
+    fill_length = 8 * (4090 - 4 * 843)
     packets = [case.frame(6730, 0, plp_id, 3)[:300] for plp_id in range(4)]
-    packets.append(case.frame(6730, 0, 0, 4))
-    packets.extend(case.frame(879, 0, plp_id % 4, 4) for plp_id in range(7))
-    packets.append(case.frame(416, 0, 1, 4))
+    packets.append(case.frame(fill_length, 0, 0, 4))
+    packets.append(case.frame(879, 0, 1, 3))
+    packets.append(case.frame(384, 0, 2, 4))
     case.put(packets)
     fourth = int(case.now() + 4000) // PERIOD_CYCLES
     case.put([case.stamp(4, fourth)])
+    case.idle_until(PERIOD_CYCLES * fourth + 2000)
+    case.put([case.frame(416, 0, 3, 4)])
 
     # index full: one entry waiting, then 257 short frames
     case.idle_until(PERIOD_CYCLES * fourth + 20000)
@@ -525,8 +531,14 @@ def case_errors():
            'errors: aborted frames not discarded')
     overflow = [frame for frame in result.frames if frame.decision == 'overflow']
     expect([(frame.length, frame.number) for frame in overflow] ==
-           [(6730, 0x400), (879, 0x400), (4, 0x500), (4, 0x500)], 'errors: overflow drops')
-    expect(len([frame for frame in result.frames if frame.fate[1:2] == (0x500,)]) == 256,
+           [(384, 0x400), (4, 0x500), (4, 0x500)], 'errors: overflow drops')
+    overrun = [frame for frame in result.frames if frame.overrun is not None]
+    expect([(frame.length, frame.stored_status, frame.fate) for frame in overrun] ==
+           [(879, ABORTED, ('discarded', 'late'))], 'errors: overrun frames')
+    fill = [frame for frame in result.frames if frame.length in (fill_length, 416)]
+    expect([(frame.stored_status, frame.fate) for frame in fill] == [(GOOD, ('released', 0x400, fourth))] * 2,
+           'errors: frames around the overrun')
+    expect(len([frame for frame in result.frames if frame.fate == ('released', 0x500, fifth)]) == 256,
            'errors: index not filled')
     fields = [value & 0xFF for value in result.exp if value >> 11 & 1]
     expect(fields == [3] + [2] * (len(planned) - 1), 'errors: P1 fields %s' % fields)
@@ -925,8 +937,9 @@ def case_review():
     late = by_serial[serials['late'][0]]
     expect(late.fate == ('discarded', 'late') and late.start[0] > PERIOD_CYCLES * planned[5],
            'review: late frame %s' % (late.fate,))
-    expect(sorted(result.status['LATE']) == [PERIOD_CYCLES * planned[5], PERIOD_CYCLES * fifth],
-           'review: STATUS.LATE %s' % result.status['LATE'])
+    lates = sorted(result.status['LATE'])
+    expect(len(lates) == 2 and PERIOD_CYCLES * planned[5] <= lates[0] < PERIOD_CYCLES * fifth <= lates[1]
+           < PERIOD_CYCLES * planned[7], 'review: STATUS.LATE %s' % result.status['LATE'])
     expect(not result.status['OVERFLOW'], 'review: overflow')
 
     # 6  time has advanced by exactly the step at every tick since reset
