@@ -501,13 +501,14 @@ def case_errors():
 
     # Frame buffer full. Four aborted 64800 frames hold 3,372 words until superframe 4 discards them. The
     # next frame ends 4 words short of the full mark, so five words that a cut left in use would hold back
-    # its status word. The frame after it is overrun and ends ABORTED, the one behind that is dropped while
-    # the ABORTED status word waits for room, and a frame after the frame start is stored again.
+    # its status word. The frame after it is overrun and ends ABORTED, and the 8-byte one behind that is
+    # dropped while the ABORTED status word waits for room, although its 2 words would have fitted. A frame
+    # after the frame start is stored again.
     fill_length = 8 * (4090 - 4 * 843)
     packets = [case.frame(6730, 0, plp_id, 3)[:300] for plp_id in range(4)]
     packets.append(case.frame(fill_length, 0, 0, 4))
     packets.append(case.frame(879, 0, 1, 3))
-    packets.append(case.frame(384, 0, 2, 4))
+    packets.append(case.frame(8, 0, 2, 4))
     case.put(packets)
     fourth = int(case.now() + 4000) // PERIOD_CYCLES
     case.put([case.stamp(4, fourth)])
@@ -531,7 +532,7 @@ def case_errors():
            'errors: aborted frames not discarded')
     overflow = [frame for frame in result.frames if frame.decision == 'overflow']
     expect([(frame.length, frame.number) for frame in overflow] ==
-           [(384, 0x400), (4, 0x500), (4, 0x500)], 'errors: overflow drops')
+           [(8, 0x400), (4, 0x500), (4, 0x500)], 'errors: overflow drops')
     overrun = [frame for frame in result.frames if frame.overrun is not None]
     expect([(frame.length, frame.stored_status, frame.fate) for frame in overrun] ==
            [(879, ABORTED, ('discarded', 'late'))], 'errors: overrun frames')
