@@ -385,8 +385,9 @@ Every output byte carries one of the tags below on ``tx_tag``.
 15), the generator of the BB scrambler in ETSI EN 302 755, section 5.2.4. Each
 output bit is bit 14 xor bit 15, and 384 bits are packed most significant bit
 first into 48 bytes, which start 0x03 0xF6 0x08 0x34 and end 0xFA 0xB4. The
-``plp_id`` in BBHDR is the one held in the frame's ``PLP_MAP`` entry when the
-BBHDR is sent.
+``plp_id`` in BBHDR is the one held in the ``PLP_MAP`` entry of the frame's
+context in the core cycle in which that byte is loaded into the output
+register.
 
 5.3 Order within a T2 frame
 ---------------------------
@@ -401,10 +402,14 @@ Each T2 frame is sent in the order below.
 
 A frame is always sent with ``len`` BBDATA bytes. When its END is not GOOD,
 the BBDATA bytes after the point of the failure are not defined. The next T2
-frame start cuts whatever is still being sent. A baseband frame gets END CUT,
-and an L1 stream is abandoned without an END byte. At an FEF start, a frame in
-progress is cut in the same way and the FEF byte follows, then IDLE for the
-rest of the FEF part.
+frame start cuts whatever is still being sent. A baseband frame whose first
+BBHDR byte has gone out and whose END has not gets END CUT, also when only its
+END was left, and that END is the last byte before the P1 block; a byte loaded
+into the output register in the cycle of the frame start has gone out before
+it. A released frame whose first BBHDR byte has not gone out sends no byte. An
+L1 stream is abandoned without an END byte. At an FEF start, a frame in
+progress is cut in the same way, its END goes out before the FEF byte, then
+IDLE for the rest of the FEF part.
 
 5.4 Status outputs
 ------------------
@@ -572,7 +577,9 @@ chip is given in the Otsego-T2MI specification, section 3.6. BIST needs
 
 * Stored counts frames whose descriptor was written.
 * Bad counts stored frames that ended with a status other than GOOD.
-* Released counts frames released by the walk.
+* Released counts frames released by the walk whose first BBHDR byte has gone
+  out, counted when it goes out; a released frame whose BBHDR has not begun at
+  the next T2 frame or FEF start sends nothing and counts as discarded.
 * Discarded counts frames discarded by the walk, late or with their context
   disabled, and frames dropped at admission whose ``plp_id`` matches only a
   disabled context (counted in the lowest such context).
@@ -710,7 +717,8 @@ Requests on the registers are listed below.
 | ``PLP_MAP`` k written while frames   | Frames keep the context they were admitted to. A frame whose |
 | of context k are stored              | context is disabled when the walk reaches it is discarded. A |
 |                                      | released frame carries the ``plp_id`` held in ``PLP_MAP`` k  |
-|                                      | when its BBHDR is sent.                                      |
+|                                      | in the cycle in which its first BBHDR byte is loaded into    |
+|                                      | the output register, so a write in an earlier cycle shows.   |
 +--------------------------------------+--------------------------------------------------------------+
 | ``TX_ID`` written by an individual   | The entries of that packet were compared with the old value. |
 | addressing packet                    | The new value applies from the next packet.                  |
@@ -777,11 +785,14 @@ Timestamps, frame starts and frames that meet are listed below.
 |                                      | section 6.3 allows. Otherwise it is late, so it is dropped,  |
 |                                      | ``STATUS.LATE`` is set and nothing starts.                   |
 +--------------------------------------+--------------------------------------------------------------+
-| T2 frame start (P1) during a frame   | The frame is cut with END 0x03 (CUT) and ``STATUS.LATE`` is  |
-| being sent                           | set. An L1 stream in progress is abandoned without an END    |
-|                                      | byte.                                                        |
+| T2 frame start (P1) during a frame   | The frame is cut with END 0x03 (CUT), the last byte before   |
+| being sent                           | the P1 block, and ``STATUS.LATE`` is set, also when only its |
+|                                      | END GOOD was left. A released frame whose first BBHDR byte   |
+|                                      | has not gone out sends no byte, is counted discarded and     |
+|                                      | sets ``STATUS.LATE``. An L1 stream in progress is abandoned  |
+|                                      | without an END byte.                                         |
 +--------------------------------------+--------------------------------------------------------------+
-| FEF start during a frame being sent  | The frame is cut as above and the FEF byte follows.          |
+| FEF start during a frame being sent  | The frame is cut as above and the FEF byte follows its END.  |
 +--------------------------------------+--------------------------------------------------------------+
 | Baseband frame arriving during its   | It is released as it arrives, behind the frames of that T2   |
 | T2 frame                             | frame already in the index.                                  |
@@ -791,7 +802,14 @@ Timestamps, frame starts and frames that meet are listed below.
 |                                      | start.                                                       |
 +--------------------------------------+--------------------------------------------------------------+
 | Frame stored behind an entry for a   | It waits, since the walk never skips an entry, and is        |
-| later T2 frame                       | discarded as late at the next frame start.                   |
+| later T2 frame                       | discarded as late at the next frame start. An entry holds    |
+|                                      | the walk only when it is after the running T2 frame: in its  |
+|                                      | superframe with a higher ``frame_idx``, or in the next       |
+|                                      | superframe (``superframe_idx`` plus 1, modulo 16) with any   |
+|                                      | ``frame_idx``.                                               |
++--------------------------------------+--------------------------------------------------------------+
+| Frame whose T2 frame is neither the  | It is discarded with ``STATUS.LATE`` when the walk reaches   |
+| running one nor after it             | it, and does not hold the walk, whatever its frame number.   |
 +--------------------------------------+--------------------------------------------------------------+
 | 1PPS edge, second wrap and an armed  | ``seconds`` takes the loaded value, since the incremented    |
 | load at the same tick while locked   | ``subsec`` is below ``SUBSEC_WRAP``/2.                       |

@@ -915,13 +915,15 @@ is given below.
 Cycle   Register
 ======  ===========================================================================
 0       compare result
-1       scheduler P1 start
+1       scheduler P1 start, with the END of a frame cut by it offered to ``tx_out``
 2       ``tx_out`` P1 flag, plus at most one cycle waiting for the ``tx_clk`` phase
-3 to 4  output register, launching to the pad
+3 to 4  output register, launching to the pad: the S1 byte, or the END of a cut
+        frame
+5 to 6  with a cut frame, the S1 byte in the next launch slot
 ======  ===========================================================================
 
-This leaves one cycle of the six. An assertion in the RTL and a check in the
-testbench hold it.
+This leaves one cycle of the six when no frame is cut, and none behind the END
+of a cut frame. An assertion in the RTL and a check in the testbench hold it.
 
 9.4 T2 frames and FEF parts
 ---------------------------
@@ -1065,39 +1067,49 @@ word while the frame is still arriving.
 12 Release walk
 ===============
 
-At each T2 frame start with frame number F, the scheduler continues from the
-index tail. Each entry is classed by its frame number e, compared as 12-bit
-modular numbers, and handled as given below.
+At each T2 frame start with frame number F = {``superframe_idx``,
+``frame_idx``}, the scheduler continues from the index tail. Each entry is
+classed by its frame number e and handled as given below.
 
 +------------------------------------+--------------+------------------------+----------------------------+
 | Entry                              | Context      | Action                 | Reported                   |
 +====================================+==============+========================+============================+
-| before F, (F - e) mod 4096 from 1  | any          | discarded              | ``STATUS.LATE``, discarded |
-| to 2047                            |              |                        | count                      |
-+------------------------------------+--------------+------------------------+----------------------------+
 | equal to F                         | enabled      | released               | released count             |
 +------------------------------------+--------------+------------------------+----------------------------+
 | equal to F                         | disabled     | discarded              | discarded count only       |
 +------------------------------------+--------------+------------------------+----------------------------+
-| after F, (F - e) mod 4096 from     | any          | walk stops until the   | none                       |
-| 2048 to 4095                       |              | next frame start       |                            |
+| after F: in F's superframe with a  | any          | walk stops until the   | none                       |
+| higher ``frame_idx``, or in the    |              | next frame start       |                            |
+| next superframe, whose             |              |                        |                            |
+| ``superframe_idx`` is F's plus 1   |              |                        |                            |
+| modulo 16, with any ``frame_idx``  |              |                        |                            |
++------------------------------------+--------------+------------------------+----------------------------+
+| before F: every other entry        | any          | discarded              | ``STATUS.LATE``, discarded |
+|                                    |              |                        | count                      |
 +------------------------------------+--------------+------------------------+----------------------------+
 
-The walk never skips an entry. When it reaches the head, it waits for new
-entries until the next T2 frame or FEF start. Released and discarded entries
-are popped and their words freed as if read. A discarded or cut frame that is
-still arriving is freed to its end at once, so ``free_ptr``, the first word
-still in use, can run ahead of ``wr_ptr`` by the rest of that frame until its
-last word is written. Admission counts free words from the end of the last
+The walk never skips an entry, and only an entry for the rest of the running
+superframe or for the next one holds it. When it reaches the head, it waits
+for new entries until the next T2 frame or FEF start. Released and discarded
+entries are popped and their words freed as if read. A discarded or cut frame
+that is still arriving is freed to its end at once, so ``free_ptr``, the first
+word still in use, can run ahead of ``wr_ptr`` by the rest of that frame until
+its last word is written. Admission counts free words from the end of the last
 admitted frame, not from ``wr_ptr``, so it is not disturbed.
 
 A released frame whose data is not yet written follows ``wr_ptr``, and the
 scheduler does not request a word at or beyond it. It holds each read request
 until it is acknowledged. The frame goes out as BBHDR, ``len`` bytes of BBDATA
 and an END byte that carries its status word, so a frame whose CRC failed
-reaches the modulator marked CRC_FAIL and is discarded there. A frame still
-being sent at the next T2 frame start or FEF start is cut. Its END byte reads
-CUT, ``STATUS.LATE`` is set and its remaining words are freed.
+reaches the modulator marked CRC_FAIL and is discarded there. A released frame
+is out once ``tx_out`` has taken its first BBHDR byte, and its released count
+is taken then. At the next T2 frame start or FEF start, a byte that ``tx_out``
+takes in that cycle has gone out before it. A frame that is out and whose END
+byte ``tx_out`` has not taken is then cut: its END byte reads CUT, also when
+only an END GOOD was waiting, and it is the last byte before the P1 block or
+the FEF byte; ``STATUS.LATE`` is set and its remaining words are freed. A
+released frame that is not out sends no byte: it is counted discarded,
+``STATUS.LATE`` is set and its words are freed.
 
 13 L1 copies
 ============

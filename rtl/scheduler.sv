@@ -395,11 +395,13 @@ module scheduler #(
   logic        walk_stopped;
   logic [11:0] walk_frame;
   logic        send_active;
+  logic        first_taken;
+  logic        drop;
 
   logic [15:0]     enable_wide;
   logic [16*8-1:0] plp_wide;
   logic            context_enabled;
-  logic [11:0]     frame_distance;
+  logic            entry_after;
   logic            entry_before;
   logic            entry_equal;
   logic            decide;
@@ -409,9 +411,14 @@ module scheduler #(
   assign enable_wide     = 16'(ctx_enable);
   assign plp_wide        = (16 * 8)'(ctx_plp_id);
   assign context_enabled = enable_wide[entry_context];
-  assign frame_distance  = walk_frame - entry_number;
-  assign entry_before    = (frame_distance != 12'd0) & !frame_distance[11];
-  assign entry_equal     = frame_distance == 12'd0;
+  // An entry is after F when it lies later in the running superframe or
+  // anywhere in the next one; every other entry but F itself is before F,
+  // so no entry that the walk cannot release holds it.
+  assign entry_equal     = entry_number == walk_frame;
+  assign entry_after     = ((entry_number[11:8] == walk_frame[11:8]) &
+                            (entry_number[7:0] > walk_frame[7:0])) |
+                           (entry_number[11:8] == walk_frame[11:8] + 4'd1);
+  assign entry_before    = !entry_equal & !entry_after;
   assign decide          = walk_active & !walk_stopped & entry_valid & !send_active &
                            !start_superframe & !boundary_q;
   assign take_release    = decide & entry_equal & context_enabled;
@@ -466,8 +473,8 @@ module scheduler #(
       end
 
       idx_pop       <= take_release | take_discard;
-      release_event <= take_release;
-      discard_event <= take_discard;
+      release_event <= first_taken;
+      discard_event <= take_discard | drop;
     end
   end
 
@@ -476,6 +483,7 @@ module scheduler #(
       walk_frame <= {fire_superframe, 8'd0};
     else if (go_frame)
       walk_frame <= {superframe_index, next_frame[7:0]};
+    // Held while the frame is sent, since the walk takes no entry then
     if (take_release | take_discard)
       event_context <= entry_context;
   end
@@ -502,7 +510,12 @@ module scheduler #(
   } send_state_t;
 
   send_state_t send_state;
+  logic        bb_first;
+  logic [1:0]  header_index;
+  logic        header_unsent;
+  logic        end_waiting;
   logic        cut;
+  logic        stop;
   logic        read_req;
   logic        read_outstanding;
   logic        read_flush;
@@ -519,10 +532,21 @@ module scheduler #(
   logic        buffer_take;
   logic        return_accept;
 
+  // A frame is out once tx_out has taken its first BBHDR byte, which is
+  // when its release counts; a byte taken in the cycle of a segment start
+  // has gone out before it. At a T2 frame or FEF start a frame that is out
+  // and whose END has not been taken is cut, an END already waiting (SEND_DONE
+  // holds bb_valid) turned into CUT; a frame that is not out is dropped with
+  // no byte sent. Either way its words are freed to its end.
   assign send_active   = send_state != SEND_IDLE;
-  assign cut           = segment_start & send_active & (send_state != SEND_DONE);
+  assign first_taken   = bb_first & bb_ready;
+  assign header_unsent = (send_state == SEND_HEADER) & !header_index[1] & !first_taken;
+  assign end_waiting   = (send_state != SEND_DONE) | !bb_ready;
+  assign cut           = segment_start & send_active & !header_unsent & end_waiting;
+  assign drop          = segment_start & header_unsent;
+  assign stop          = cut | drop;
   assign fetch_room    = !read_req & !read_outstanding & !read_flush & (!buffer_valid | buffer_take) &
-                         !cut & (fb_wr_ptr != free_ptr);
+                         !stop & (fb_wr_ptr != free_ptr);
   assign fetch_go      = fetch_room &
                          (take_release | (send_active & (send_state != SEND_DONE) & (fetch_words != 12'd0)));
   assign return_accept = read_outstanding & fb_rd_valid & !read_flush;
@@ -553,19 +577,19 @@ module scheduler #(
       else if (fb_rd_valid)
         read_outstanding <= 1'b0;
 
-      if (cut)
+      if (stop)
         read_flush <= read_req | (read_outstanding & !fb_rd_valid);
       else if (read_outstanding & fb_rd_valid)
         read_flush <= 1'b0;
 
-      if (cut)
+      if (stop)
         buffer_valid <= 1'b0;
       else if (return_accept)
         buffer_valid <= 1'b1;
       else if (buffer_take)
         buffer_valid <= 1'b0;
 
-      if (cut)
+      if (stop)
         free_ptr <= frame_end_addr;
       else if (take_discard)
         free_ptr <= entry_end;
@@ -598,8 +622,8 @@ module scheduler #(
   // Byte stream
   // ---------------------------------------------------------------
 
-  logic [31:0] header_bytes;
-  logic [1:0]  header_index;
+  logic [23:0] header_bytes;
+  logic [7:0]  bb_byte_q;
   logic        header_step;
   logic [12:0] data_left;
   logic [63:0] shift_data;
@@ -609,6 +633,10 @@ module scheduler #(
   logic        byte_from_buffer;
   logic        last_data_byte;
 
+  // The first BBHDR byte is the context's plp_id as PLP_MAP holds it in the
+  // cycle that tx_out takes the byte, so it is chosen at the output while it
+  // waits there.
+  assign bb_byte          = bb_first ? plp_wide[8*event_context +: 8] : bb_byte_q;
   assign out_free         = !bb_valid | bb_ready;
   assign header_step      = (send_state == SEND_HEADER) & out_free;
   assign byte_from_shift  = (send_state == SEND_DATA) & out_free & (shift_count != 4'd0);
@@ -622,18 +650,25 @@ module scheduler #(
     if (!rst_n) begin
       send_state <= SEND_IDLE;
       bb_valid   <= 1'b0;
+      bb_first   <= 1'b0;
       bb_tag     <= TAG_IDLE;
-      bb_byte    <= 8'd0;
+      bb_byte_q  <= 8'd0;
     end else if (clear) begin
       send_state <= SEND_IDLE;
       bb_valid   <= 1'b0;
+      bb_first   <= 1'b0;
       bb_tag     <= TAG_IDLE;
-      bb_byte    <= 8'd0;
+      bb_byte_q  <= 8'd0;
     end else if (cut) begin
       send_state <= SEND_DONE;
       bb_valid   <= 1'b1;
+      bb_first   <= 1'b0;
       bb_tag     <= TAG_END;
-      bb_byte    <= {6'd0, FRAME_CUT};
+      bb_byte_q  <= {6'd0, FRAME_CUT};
+    end else if (drop) begin
+      send_state <= SEND_IDLE;
+      bb_valid   <= 1'b0;
+      bb_first   <= 1'b0;
     end else begin
       case (send_state)
         SEND_IDLE: begin
@@ -644,9 +679,10 @@ module scheduler #(
         end
         SEND_HEADER: begin
           if (out_free) begin
-            bb_valid <= 1'b1;
-            bb_tag   <= TAG_BBHDR;
-            bb_byte  <= header_bytes[31:24];
+            bb_valid  <= 1'b1;
+            bb_first  <= header_index == 2'd0;
+            bb_tag    <= TAG_BBHDR;
+            bb_byte_q <= header_bytes[23:16];
             if ((header_index == 2'd3) & (data_left == 13'd0))
               send_state <= SEND_STATUS;
             else if (header_index == 2'd3)
@@ -655,9 +691,9 @@ module scheduler #(
         end
         SEND_DATA: begin
           if (byte_from_shift | byte_from_buffer) begin
-            bb_valid <= 1'b1;
-            bb_tag   <= TAG_BBDATA;
-            bb_byte  <= byte_from_shift ? shift_data[63:56] : buffer_data[63:56];
+            bb_valid  <= 1'b1;
+            bb_tag    <= TAG_BBDATA;
+            bb_byte_q <= byte_from_shift ? shift_data[63:56] : buffer_data[63:56];
             if (last_data_byte)
               send_state <= SEND_STATUS;
           end else if (out_free) begin
@@ -666,9 +702,9 @@ module scheduler #(
         end
         SEND_STATUS: begin
           if (out_free) begin
-            bb_valid <= buffer_valid;
-            bb_tag   <= TAG_END;
-            bb_byte  <= {6'd0, buffer_data[1:0]};
+            bb_valid  <= buffer_valid;
+            bb_tag    <= TAG_END;
+            bb_byte_q <= {6'd0, buffer_data[1:0]};
             if (buffer_valid)
               send_state <= SEND_DONE;
           end
@@ -688,14 +724,16 @@ module scheduler #(
 
   always_ff @(posedge clk) begin
     if (take_release) begin
-      header_bytes <= {plp_wide[8*entry_context +: 8], entry_number[7:0],
-                       entry_intl, 2'b00, entry_length[12:8], entry_length[7:0]};
+      header_bytes <= {entry_number[7:0], entry_intl, 2'b00, entry_length[12:8], entry_length[7:0]};
       header_index <= 2'd0;
       data_left    <= entry_length;
       shift_count  <= 4'd0;
     end else begin
+      // The first step offers the plp_id from the output select, so the
+      // bytes held here move from the second
       if (header_step) begin
-        header_bytes <= {header_bytes[23:0], 8'd0};
+        if (header_index != 2'd0)
+          header_bytes <= {header_bytes[15:0], 8'd0};
         header_index <= header_index + 2'd1;
       end
       if (byte_from_shift) begin
@@ -720,7 +758,7 @@ module scheduler #(
     else if (clear)
       late <= 1'b0;
     else
-      late <= stamp_late | (take_discard & entry_before) | cut;
+      late <= stamp_late | (take_discard & entry_before) | stop;
   end
 
   // The enable is for the next cycle, as the unit gate takes it through a
@@ -744,18 +782,29 @@ module scheduler #(
   // Events for other units, one cycle ahead of the registers that carry them
   assign index_request_next = (index_state == INDEX_IDLE) & !entry_valid & !idx_empty & !idx_pop;
 
-  assign fb_wake    = fetch_go | take_release | take_discard;
+  assign fb_wake    = fetch_go | first_taken | take_discard | drop;
   assign index_wake = index_request_next | take_release | take_discard;
   assign frame_wake = start_superframe | go_frame | go_fef;
   assign byte_wake  = send_active;
-  assign late_wake  = stamp_late | (take_discard & entry_before) | cut;
+  assign late_wake  = stamp_late | (take_discard & entry_before) | stop;
 
   // ---------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------
 
+  // The history is a register that reset clears: the gated clock does not
+  // tick in reset, so $past would compare against a sample from before it.
+  logic start_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      start_history <= 1'b0;
+    else
+      start_history <= start_superframe & !clear;
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(start_superframe && !clear) || p1_start);
+    !start_history || p1_start);
 
   // A pending emission that time has reached always finds the compare open
   assert property (@(posedge clk_free) disable iff (!rst_n)

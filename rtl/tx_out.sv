@@ -74,11 +74,14 @@ module tx_out (
   // stream cannot slip in ahead of the new one.
   assign slot_open = tx_phase && !clear && !p1_start && !fef_start;
 
-  // The scheduler offers the END of a cut frame with fef_start, and it
-  // goes out ahead of the FEF byte. At a P1 start it waits for the L1.
+  // The scheduler offers the END of a cut frame with p1_start or
+  // fef_start, and it goes out ahead of the P1 block or the FEF byte.
+  // Before the P1 block has begun no other END can be offered, since the
+  // next frame's BBHDR waits for the L1.
   assign bb_end   = bb_valid && (bb_tag == TAG_END);
-  assign l1_ready = slot_open && l1_mode;
-  assign bb_ready = slot_open && !l1_mode && (!fef_pending || bb_tag == TAG_END);
+  assign l1_ready = slot_open && l1_mode && !(p1_flag && bb_end);
+  assign bb_ready = slot_open && (l1_mode ? (p1_flag && bb_tag == TAG_END)
+                                          : (!fef_pending || bb_tag == TAG_END));
   assign take_fef = slot_open && fef_pending && !bb_end;
   assign take_l1  = l1_ready && l1_valid;
   assign take_bb  = bb_ready && bb_valid;
@@ -157,7 +160,7 @@ module tx_out (
 
   // The output multicycle of two holds only if the registers change
   // after launch-phase cycles. P1 must reach the output register by
-  // cycle 6, where p1_start is cycle 1.
+  // cycle 6, where p1_start is cycle 1, also behind the END of a cut frame.
   logic [11:0] output_last;
   logic        phase_last;
   logic [2:0]  p1_cycle;
