@@ -421,7 +421,7 @@ listed below.
 | ``st_crc_err``   | ``STATUS.CRC_ERR``, set by a CRC failure, an abort or a length error   |
 +------------------+------------------------------------------------------------------------+
 | ``st_overflow``  | ``STATUS.OVERFLOW``, set when a frame is dropped for lack of index     |
-|                  | entries or buffer words                                                |
+|                  | entries or room, or overruns words that older frames still hold        |
 +------------------+------------------------------------------------------------------------+
 | ``st_late``      | ``STATUS.LATE``, set by a late timestamp, a late frame or a cut frame  |
 +------------------+------------------------------------------------------------------------+
@@ -657,8 +657,13 @@ Requests on the memories are listed below.
 | Release of a frame still being       | The reader follows ``wr_ptr``. If the frame then fails or is |
 | written                              | aborted, its END byte carries CRC_FAIL or ABORTED.           |
 +--------------------------------------+--------------------------------------------------------------+
-| Frame arriving with the index full   | The frame is dropped and ``STATUS.OVERFLOW`` is set.         |
-| or too few free words                |                                                              |
+| Frame arriving with the index full,  | The frame is dropped and ``STATUS.OVERFLOW`` is set.         |
+| or while the previous frame's status |                                                              |
+| word waits for room                  |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| Frame data reaching words that older | The frame is overrun. ``STATUS.OVERFLOW`` is set, the rest   |
+| frames still hold                    | of its data is dropped and it ends ABORTED. Its status word  |
+|                                      | is written once those words are freed.                       |
 +--------------------------------------+--------------------------------------------------------------+
 | Elastic buffer full on the ts side   | The word is dropped and the packet is aborted as soon as     |
 |                                      | there is room.                                               |

@@ -207,11 +207,16 @@ One 64800-bit frame of 6,730 bytes (842 + 1 words)                  843    1.35 
 ==================================================================  =====  ============
 
 The shortest DVB-T2 baseband frame (3,072 bits, 384 bytes) gives the largest
-share of status words. Release may start before a frame's last word has
-arrived, so the buffer holds the delay spread and nothing more. If a frame had
-to be complete before its release, the buffer would also have to hold the frame
-still arriving, and even with long frames that is 3,755 + 843 = 4,598 words,
-which does not fit.
+share of status words. At a T2 frame start the store holds the delay spread,
+which is the frames received for that T2 frame and for later ones, the last of
+them in part. A frame is allocated its full size at its start, but its words
+need room only as they arrive (section 11.3). Words of its allocation that
+older frames still hold are freed by the release walk, which sends at about
+twelve times the 40 Mbit/s input, before the frame's data reaches them. With
+64800-bit frames, 6 ms before a T2 frame start is four frames and 3,080 bytes
+of a fifth, which take 3,757 words, although the five frames are allocated
+4,215. Release may start before a frame's last word has arrived, so a frame is
+never held whole.
 
 3.3 Frame index
 ---------------
@@ -1013,26 +1018,42 @@ At a frame's start ``fb_ctrl`` maps its ``plp_id`` to the lowest context k
 whose ``PLP_MAP`` entry is enabled and holds that ``plp_id``. A frame with no
 such context is read through and not stored, and sets no STATUS bit. If its
 ``plp_id`` matches a disabled context, it is counted as discarded in the lowest
-such context. If the index is full, or fewer than ``ceil(len/8) + 1`` words are
-free, the frame is dropped and ``STATUS.OVERFLOW`` is set. Otherwise the
-descriptor is written to the index at once, before the frame's data.
+such context. If the index is full, or the previous admitted frame's status
+word is still waiting for room (section 11.3), the frame is dropped and
+``STATUS.OVERFLOW`` is set. Otherwise it is allocated ``ceil(len/8) + 1`` words
+from the end of the last admitted frame, and its descriptor is written to the
+index at once, before the frame's data.
 
-Free words are counted from the end of the last admitted frame to
-``free_ptr``, less one. The spare word keeps a full buffer from making the
-pointers equal, so at most 4095 words are allocated and equal pointers always
-mean an empty buffer.
+Free words are counted from the end of the last admitted frame to ``free_ptr``,
+less one. The spare word keeps a full buffer from making the pointers equal, so
+equal pointers always mean an empty buffer. Where a frame is allocated more
+words than are free, its last words are still held by older frames. Their
+number, the deficit, is set at admission and falls as ``free_ptr`` moves on,
+down to zero. ``fb_ctrl`` takes each move of ``free_ptr`` as its distance from
+the value last sampled, so moves made while the unit's clock is stopped are
+counted too. While a deficit remains, a move of ``free_ptr`` opens the unit's
+clock gate. Two samples are then never more than two moves apart, at most two
+frames, well inside the 4096 words that a distance modulo 4096 tells apart.
 
 11.3 Writing
 ------------
 
 Data words are written as they arrive, two 32-bit parser words to each 64-bit
-word. At the frame's end the status word is written at start + ``ceil(len/8)``.
-An ABORTED frame, whether aborted in the stream, by a front-end reset or by data
-ending early, moves the write pointer straight to its status slot, so a frame
-always keeps its full size. The words skipped hold stale data. ``fb_ctrl``
-exports ``wr_ptr``, the next word to be written. It moves past a word in the
-cycle that issues the word's write to its bank, so a read acknowledged in any
-later cycle reaches the macro after the write.
+word. A data word is written only when no older frame holds its address, which
+is true of all but the frame's last deficit words. A data word that arrives
+while its address is still held overruns the frame. ``STATUS.OVERFLOW`` is then
+set, the rest of the frame's data is dropped and the frame ends ABORTED. At the
+frame's end the status word is written at start + ``ceil(len/8)`` once the
+deficit is zero. Until then the status word waits, with the unit's clock
+running, and a frame that starts meanwhile is dropped (section 11.2). An
+ABORTED frame, whether aborted in the stream, by a front-end reset, by data
+ending early or by an overrun, moves the write pointer straight past its status
+slot when its status word is written, so a frame always keeps its full size.
+The words skipped hold stale data. ``fb_ctrl`` exports ``wr_ptr``, the next
+word to be written. It moves past a word in the cycle that issues the word's
+write to its bank, so a read acknowledged in any later cycle reaches the macro
+after the write. While a status word waits, ``wr_ptr`` stays at the frame's
+first unwritten word.
 
 11.4 Bank access
 ----------------

@@ -95,11 +95,33 @@ module fb_bank_ram (
       rd_data <= dout;
   end
 
+  // ---------------------------------------------------------------
+  // BIST enable guard
+  // ---------------------------------------------------------------
+
   // Both enables must stay low two cycles either side of a BIST_EN edge,
   // because the macro switches its clock and address source on that pin.
-  assert property (@(posedge bist_clk) disable iff (!rst_n)
-    ($past(bist_en, 1) == $past(bist_en, 2)) ||
-    (!(men | bist_men) && !$past(men | bist_men, 1) &&
-     !$past(men | bist_men, 2) && !$past(men | bist_men, 3)));
+  // The history is kept in registers that reset clears, because bist_clk
+  // is stopped in reset and a sample from before it would be compared.
+  logic       any_enable;
+  logic       bist_en_d1;
+  logic       bist_en_d2;
+  logic [2:0] enable_history;
+
+  assign any_enable = men | bist_men;
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_d1     <= 1'b0;
+      bist_en_d2     <= 1'b0;
+      enable_history <= 3'b000;
+    end else begin
+      bist_en_d1     <= bist_en;
+      bist_en_d2     <= bist_en_d1;
+      enable_history <= {enable_history[1:0], any_enable};
+      if (bist_en_d1 != bist_en_d2)
+        assert (!any_enable && enable_history == 3'b000);
+    end
+  end
 
 endmodule

@@ -79,7 +79,6 @@ module fb_ctrl #(
   logic [7:0]  plp_id_s1;
   logic        intl_s1;
   logic [12:0] length_s1;
-  logic [11:0] free_s1;
 
   logic        start_s2;
   logic        data_valid_s2;
@@ -144,7 +143,6 @@ module fb_ctrl #(
       plp_id_s1 <= frame_plp_id;
       intl_s1   <= frame_intl;
       length_s1 <= frame_length;
-      free_s1   <= free_ptr;
     end
     if (data_valid_s1)
       data_s2 <= data_s1;
@@ -194,7 +192,6 @@ module fb_ctrl #(
 
   logic [10:0] data_words_s1;
   logic [11:0] parser_words_s1;
-  logic [11:0] available_s1;
 
   assign data_words_s1   = {1'b0, length_s1[12:3]} + {10'd0, |length_s1[2:0]};
   assign parser_words_s1 = {1'b0, length_s1[12:2]} + {11'd0, |length_s1[1:0]};
@@ -202,8 +199,6 @@ module fb_ctrl #(
   // One word is always kept spare, so that a full buffer never makes the
   // write and free pointers equal.
   logic [11:0] alloc_ptr;
-
-  assign available_s1 = free_s1 - alloc_ptr - 12'd1;
 
   logic        context_found_s2;
   logic [3:0]  context_s2;
@@ -226,7 +221,7 @@ module fb_ctrl #(
       data_words_s2     <= data_words_s1;
       frame_words_s2    <= {1'b0, data_words_s1} + 12'd1;
       parser_words_s2   <= parser_words_s1;
-      available_s2      <= available_s1;
+      available_s2      <= free_ptr - alloc_ptr - 12'd1;
       number_s2         <= number_s1;
       intl_s2           <= intl_s1;
       length_s2         <= length_s1;
@@ -234,39 +229,69 @@ module fb_ctrl #(
   end
 
   // ---------------------------------------------------------------
-  // Admission
+  // Admission and room
   // ---------------------------------------------------------------
+  // A frame is allocated its full size at once, but its last words may
+  // still hold older frames. The deficit counts them and falls as free_ptr
+  // moves. free_ptr also moves while this clock is stopped, so each step is
+  // taken from the last value seen. The free count and free_seen are both
+  // taken in the cycle before admission, and free_seen holds over it.
+
+  logic [11:0] deficit;
+  logic [11:0] free_seen;
+  logic [11:0] free_step;
+  logic [12:0] deficit_left;
+  logic [12:0] deficit_new;
+  logic [11:0] deficit_next;
+  logic        room_owed;
 
   logic        start_valid;
-  logic        space_ok;
   logic        admit;
   logic        drop_overflow;
   logic        drop_disabled;
   logic [11:0] alloc_next;
   logic [11:0] status_addr_next;
 
+  assign free_step     = free_ptr - free_seen;
+  assign deficit_left  = {1'b0, deficit} - {1'b0, free_step};
+  assign deficit_new   = {1'b0, frame_words_s2} - {1'b0, available_s2};
+
+  // A deficit left after the previous frame's end means that its status
+  // word is still waiting, so the new frame is dropped.
   assign start_valid      = start_s2 & !abort_s2;
-  assign space_ok         = frame_words_s2 <= available_s2;
-  assign admit            = start_valid & context_found_s2 & space_ok & !index_full;
-  assign drop_overflow    = start_valid & context_found_s2 & !(space_ok & !index_full);
+  assign admit            = start_valid & context_found_s2 & !room_owed & !index_full;
+  assign drop_overflow    = start_valid & context_found_s2 & (room_owed | index_full);
   assign drop_disabled    = start_valid & !context_found_s2 & disabled_found_s2;
   assign alloc_next       = alloc_ptr + frame_words_s2;
   assign status_addr_next = alloc_ptr + {1'b0, data_words_s2};
 
+  always_comb begin
+    if (admit)
+      deficit_next = deficit_new[12] ? 12'd0 : deficit_new[11:0];
+    else
+      deficit_next = deficit_left[12] ? 12'd0 : deficit_left[11:0];
+  end
+
+  // The flag that the deficit is not zero has its own register, to keep
+  // the zero test off the admission and clock enable paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_ptr   <= 12'd0;
-      index_wr_en <= 1'b0;
-      overflow    <= 1'b0;
+      alloc_ptr <= 12'd0;
+      deficit   <= 12'd0;
+      room_owed <= 1'b0;
+      free_seen <= 12'd0;
     end else if (clear) begin
-      alloc_ptr   <= 12'd0;
-      index_wr_en <= 1'b0;
-      overflow    <= 1'b0;
+      alloc_ptr <= 12'd0;
+      deficit   <= 12'd0;
+      room_owed <= 1'b0;
+      free_seen <= 12'd0;
     end else begin
+      deficit   <= deficit_next;
+      room_owed <= deficit_next != 12'd0;
       if (admit)
         alloc_ptr <= alloc_next;
-      index_wr_en <= admit;
-      overflow    <= drop_overflow;
+      else
+        free_seen <= free_ptr;
     end
   end
 
@@ -280,26 +305,43 @@ module fb_ctrl #(
   // ---------------------------------------------------------------
 
   logic        frame_open;
+  logic        frame_overrun;
   logic [3:0]  frame_context;
   logic [11:0] data_ptr;
   logic [11:0] status_addr;
+  logic [10:0] data_left;
   logic [11:0] words_left;
   logic        half_valid;
   logic [31:0] half_data;
+  logic        status_wait;
+  logic [1:0]  status_held;
 
   logic        close_frame;
   logic        frame_short;
   logic [1:0]  close_status;
   logic        pack_word;
-  logic        write_data_word;
   logic        write_padded;
+  logic        word_ready;
+  logic        word_free;
+  logic        overrun;
+  logic        write_data_word;
+  logic        write_status;
+  logic [1:0]  status_value;
 
   assign close_frame  = frame_open & (abort_s3 | end_s3);
   assign frame_short  = words_left != 12'd0;
-  assign close_status = (abort_s3 | frame_short) ? FRAME_ABORTED : status_s3;
+  assign close_status = (abort_s3 | frame_short | frame_overrun) ? FRAME_ABORTED : status_s3;
   assign pack_word    = frame_open & !abort_s3 & data_valid_s3 & frame_short;
   assign write_padded = pack_word & !half_valid & (words_left == 12'd1);
-  assign write_data_word = pack_word & (half_valid | write_padded);
+  assign word_ready   = pack_word & (half_valid | write_padded) & !frame_overrun;
+
+  // A data word may go only to a word that no older frame holds, which
+  // are all but the last deficit words of the frame.
+  assign word_free       = {1'b0, data_left} >= deficit;
+  assign write_data_word = word_ready & word_free;
+  assign overrun         = word_ready & !word_free;
+  assign write_status    = !room_owed & (close_frame | status_wait);
+  assign status_value    = status_wait ? status_held : close_status;
 
   logic        write_valid;
   logic [11:0] write_addr;
@@ -307,22 +349,33 @@ module fb_ctrl #(
 
   // The write pointer moves as a write is issued, a cycle before the word
   // reaches its bank. A read of that word can be acknowledged in the next
-  // cycle at the earliest, and it reaches the macro after the write.
+  // cycle at the earliest, and it reaches the macro after the write. While
+  // a status word waits, the pointer stays at the first unwritten word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open  <= 1'b0;
-      half_valid  <= 1'b0;
-      write_valid <= 1'b0;
-      wr_ptr      <= 12'd0;
+      frame_open    <= 1'b0;
+      frame_overrun <= 1'b0;
+      status_wait   <= 1'b0;
+      half_valid    <= 1'b0;
+      write_valid   <= 1'b0;
+      wr_ptr        <= 12'd0;
+      index_wr_en   <= 1'b0;
+      overflow      <= 1'b0;
     end else if (clear) begin
-      frame_open  <= 1'b0;
-      half_valid  <= 1'b0;
-      write_valid <= 1'b0;
-      wr_ptr      <= 12'd0;
+      frame_open    <= 1'b0;
+      frame_overrun <= 1'b0;
+      status_wait   <= 1'b0;
+      half_valid    <= 1'b0;
+      write_valid   <= 1'b0;
+      wr_ptr        <= 12'd0;
+      index_wr_en   <= 1'b0;
+      overflow      <= 1'b0;
     end else begin
-      write_valid <= close_frame | write_data_word;
+      write_valid <= write_status | write_data_word;
+      index_wr_en <= admit;
+      overflow    <= drop_overflow | overrun;
 
-      if (close_frame)
+      if (write_status)
         wr_ptr <= status_addr + 12'd1;
       else if (write_data_word)
         wr_ptr <= data_ptr + 12'd1;
@@ -331,6 +384,16 @@ module fb_ctrl #(
         frame_open <= admit;
       else if (close_frame)
         frame_open <= 1'b0;
+
+      if (admit)
+        frame_overrun <= 1'b0;
+      else if (overrun)
+        frame_overrun <= 1'b1;
+
+      if (close_frame & room_owed)
+        status_wait <= 1'b1;
+      else if (write_status)
+        status_wait <= 1'b0;
 
       if (start_s2)
         half_valid <= 1'b0;
@@ -344,19 +407,26 @@ module fb_ctrl #(
       frame_context <= context_s2;
       data_ptr      <= alloc_ptr;
       status_addr   <= status_addr_next;
+      data_left     <= data_words_s2;
       words_left    <= parser_words_s2;
-    end else if (pack_word) begin
-      words_left <= words_left - 12'd1;
-      if (write_data_word)
-        data_ptr <= data_ptr + 12'd1;
+    end else begin
+      if (pack_word)
+        words_left <= words_left - 12'd1;
+      if (write_data_word) begin
+        data_ptr  <= data_ptr + 12'd1;
+        data_left <= data_left - 11'd1;
+      end
     end
 
     if (pack_word & !half_valid)
       half_data <= data_s3;
 
-    if (close_frame) begin
+    if (close_frame)
+      status_held <= close_status;
+
+    if (write_status) begin
       write_addr <= status_addr;
-      write_data <= {62'd0, close_status};
+      write_data <= {62'd0, status_value};
     end else if (write_data_word) begin
       write_addr <= data_ptr;
       write_data <= half_valid ? {half_data, data_s3} : {data_s3, 32'd0};
@@ -697,29 +767,52 @@ module fb_ctrl #(
                 stored_hit | bad_hit | released_hit | discarded_hit | unmapped_hit;
 
   assign index_write_wake = admit;
-  assign overflow_wake    = drop_overflow;
+  assign overflow_wake    = drop_overflow | overrun;
 
+  // A waiting status word keeps the clock running. While words are owed,
+  // a move of free_ptr opens the gate too, so that the moves seen as one
+  // step stay far below the 4096 words that the modular step can count.
   assign clock_enable = busy | clear | bist_en | fe_abort |
                         frame_start | frame_data_valid | frame_end |
                         rd_req | release_event | discard_event | snapshot_take |
-                        snapshot_load;
+                        snapshot_load | status_wait | (room_owed & (free_ptr != free_seen));
 
   // ---------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------
 
-  // Every packed word reaches its bank in the next cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(write_valid && !clear) || (bank_wen == BANKS'(1 << $past(write_bank))));
+  // The history is kept in registers that reset clears, because this clock
+  // is stopped in reset and a sample from before it would be compared.
+  logic       write_issued;
+  logic [2:0] write_issued_bank;
+  logic       start_seen;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(frame_start) || !frame_start);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_issued      <= 1'b0;
+      write_issued_bank <= 3'd0;
+      start_seen        <= 1'b0;
+    end else begin
+      // Every packed word reaches its bank in the next cycle
+      if (write_issued)
+        assert (bank_wen == BANKS'(1 << write_issued_bank));
+      assert (!(start_seen && frame_start));
+      write_issued      <= write_valid & !clear;
+      write_issued_bank <= write_bank;
+      start_seen        <= frame_start;
+    end
+  end
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !frame_end || (!frame_start && !frame_data_valid));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !start_s2 || !frame_open || close_frame);
+
+  // While older frames still hold words of the open frame, the write
+  // pointer stays short of free_ptr, because equal pointers read as empty.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    deficit_left[12] || (deficit_left == 13'd0) || (wr_ptr != free_ptr));
 
   // The multiplexer takes a capture register one cycle after it loads, so
   // a bank is never read in two cycles in a row.
