@@ -432,12 +432,14 @@ listed below.
 +------------------+------------------------------------------------------------------------+
 | ``st_ts_lock``   | TS sync locked, from the ts domain through a synchronizer              |
 +------------------+------------------------------------------------------------------------+
-| ``st_crc_err``   | ``STATUS.CRC_ERR``, set by a CRC failure, an abort or a length error   |
+| ``st_crc_err``   | ``STATUS.CRC_ERR``, set by a CRC failure, an abort, a length error or  |
+|                  | an addressing loop or function length that overruns ``ia_length``      |
 +------------------+------------------------------------------------------------------------+
 | ``st_overflow``  | ``STATUS.OVERFLOW``, set when a frame is dropped for lack of index     |
 |                  | entries or room, or overruns words that older frames still hold        |
 +------------------+------------------------------------------------------------------------+
-| ``st_late``      | ``STATUS.LATE``, set by a late timestamp, a late frame or a cut frame  |
+| ``st_late``      | ``STATUS.LATE``, set by a late timestamp, a late frame, a cut frame or |
+|                  | a released frame that a frame start stops before its BBHDR goes out    |
 +------------------+------------------------------------------------------------------------+
 | ``st_fef``       | high during an FEF part                                                |
 +------------------+------------------------------------------------------------------------+

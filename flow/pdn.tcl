@@ -79,8 +79,9 @@ proc ring_line {net side} {
   return $best
 }
 
-# Rail pin of a pad on one layer, as {low high} across the side. The rail
-# is 15 um or more across, the bond-side pin 3 um.
+# Rail pin of a pad on one layer, as {low high} across the side and
+# {low high} along it. The rail is 15 um or more across, the bond-side pin
+# 3 um.
 proc pad_rail {inst pin_name layer_name side} {
   set vertical [expr {$side in {west east}}]
   set limit [expr {10 * [[$inst getBlock] getDbUnitsPerMicron]}]
@@ -91,7 +92,8 @@ proc pad_rail {inst pin_name layer_name side} {
       lassign $shape layer box
       if {[$layer getName] ne $layer_name} continue
       if {$vertical ? [$box dx] < $limit : [$box dy] < $limit} continue
-      set rail [expr {$vertical ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+      set rail [expr {$vertical ? [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] :
+                                  [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]}]
     }
   }
   return $rail
@@ -107,6 +109,44 @@ proc side_box {side across along} {
   return [list $b1 $a1 $b2 $a2]
 }
 
+# Shapes of another net on a layer, vias included, as {x1 y1 x2 y2}
+proc other_shapes {block net_name layer_name} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getName] eq $net_name || ![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          set layers [expr {$via eq "NULL" ? {} : [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]}]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        if {$layer_name in $layers} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# True if a rectangle comes within a clearance of any shape
+proc crowded {rect shapes clearance} {
+  lassign $rect x1 y1 x2 y2
+  foreach shape $shapes {
+    lassign $shape a1 b1 a2 b2
+    if {$x1 - $clearance < $a2 && $a1 < $x2 + $clearance && $y1 - $clearance < $b2 && $b1 < $y2 + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The stub keeps the wide-line spacing of TopMetal2 from the other rail's
+# shapes on both top metals, and moves along the pad to find it
+set stub_clearance [expr {round(5.0 * $dbu)}]
+set stub_step      [expr {round(0.5 * $dbu)}]
 set pad_stubs {}
 foreach inst [by_name [$block getInsts] {$object getName}] {
   set master [[$inst getMaster] getName]
@@ -158,11 +198,12 @@ foreach inst [by_name [$block getInsts] {$object getName}] {
   } else {
     set across [list [lindex $rail 0] $line_high]
   }
-  set center [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
-  set along  [list [expr {$center - $stub_half}] [expr {$center + $stub_half}]]
-
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire [$tech findLayer $stub_layer] {*}[side_box $side $across $along] STRIPE
+  set middle [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+  set other_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  set obstacles [dict create]
+  foreach layer_name {TopMetal1 TopMetal2} {
+    dict set obstacles $layer_name [other_shapes $block $net_name $layer_name]
+  }
   set vias {}
   if {$line_layer ne $stub_layer} {
     lappend vias [expr {($line_low + $line_high) / 2}]
@@ -170,6 +211,32 @@ foreach inst [by_name [$block getInsts] {$object getName}] {
   if {$rail_layer ne $stub_layer} {
     lappend vias [expr {([lindex $rail 0] + [lindex $rail 1]) / 2}]
   }
+  set via_half [expr {[[$stub_via getBBox] getDX] / 2}]
+  set center ""
+  for {set offset 0} {$offset < [$box getDX] / 2 && $center eq ""} {incr offset $stub_step} {
+    foreach candidate [list [expr {$middle + $offset}] [expr {$middle - $offset}]] {
+      set along [list [expr {$candidate - $stub_half}] [expr {$candidate + $stub_half}]]
+      if {[lindex $along 0] < [lindex $rail 2] || [lindex $along 1] > [lindex $rail 3]} continue
+      if {[crowded [side_box $side $across $along] [dict get $obstacles $stub_layer] $stub_clearance]} continue
+      set clear 1
+      foreach position $vias {
+        set square [side_box $side [list [expr {$position - $via_half}] [expr {$position + $via_half}]] \
+          [list [expr {$candidate - $via_half}] [expr {$candidate + $via_half}]]]
+        foreach layer_name {TopMetal1 TopMetal2} {
+          if {[crowded $square [dict get $obstacles $layer_name] $stub_clearance]} { set clear 0 }
+        }
+      }
+      if {$clear} {
+        set center $candidate
+        break
+      }
+    }
+  }
+  if {$center eq ""} { error "pdn: no room for a stub on [$inst getName] clear of $other_name" }
+  set along [list [expr {$center - $stub_half}] [expr {$center + $stub_half}]]
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer $stub_layer] {*}[side_box $side $across $along] STRIPE
   foreach position $vias {
     if {$vertical} {
       odb::dbSBox_create $swire $stub_via $position $center STRIPE

@@ -190,5 +190,5 @@ reason = "the IEEE 1149.1 test reset, asynchronous to TCK by definition; the TAP
 # the pad end of each pad's own stub, on the pad's rail pin (flow/pdn.tcl
 # prints the stubs, checks/ir_handoff.tcl finds the same points)
 [power]
-sources.VDD = [["TopMetal2", 286.5, 820.0], ["TopMetal2", 440.0, 286.5], ["TopMetal2", 780.0, 2393.5], ["TopMetal2", 2393.5, 800.0]]
-sources.VSS = [["TopMetal2", 306.665, 646.655], ["TopMetal1", 600.0, 305.0], ["TopMetal1", 900.0, 2375.0], ["TopMetal2", 2373.335, 606.655]]
+sources.VDD = [["TopMetal2", 286.5, 830.0], ["TopMetal2", 440.0, 286.5], ["TopMetal2", 780.0, 2393.5], ["TopMetal2", 2393.5, 810.0]]
+sources.VSS = [["TopMetal2", 306.665, 646.655], ["TopMetal1", 598.0, 305.0], ["TopMetal1", 898.0, 2375.0], ["TopMetal2", 2373.335, 606.655]]
