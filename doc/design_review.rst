@@ -12,8 +12,8 @@ wrong without causing a failure.
 
 The findings are listed below. The covering run is a testbench run (workload,
 partial, idle, throughput, errors, resets, timebase, mbist or config) or a flow
-run. Status gives the result at RTL freeze: pass where the covering run passed,
-open where it missed or has not run on the final layout. The testbench run
+run. Status gives the result on the RTL of this release: pass where the
+covering run passed, open where it missed or has not run on the final layout. The testbench run
 review plays one stream that holds R1 to R5 together, and passes.
 
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
@@ -105,11 +105,14 @@ review plays one stream that holds R1 to R5 together, and passes.
 | R2 release   | With D1's first fix a descriptor was written | serious  | The descriptor is written at frame start and | workload run at full load, | pass    |
 | before the   | only after the frame's CRC result, and a     |          | the data as it arrives, and the reader       | errors run with CRC        |         |
 | last word    | failed frame rewound the write pointer, so a |          | follows wr_ptr. The frame ends with a status | failures in released       |         |
-|              | frame had to be complete before its release. |          | word in the buffer, whose result goes to the | frames                     |         |
-|              | At 40 Mbit/s, 6 ms of spread takes 3,755     |          | modulator as the END tag (GOOD, CRC_FAIL or  |                            |         |
-|              | words with 64800-bit frames, and the frame   |          | ABORTED), and the modulator discards a bad   |                            |         |
-|              | still arriving adds 843, for 4,598 words     |          | frame.                                       |                            |         |
-|              | against the 4,095 usable.                    |          |                                              |                            |         |
+|              | frame had to be complete before its release. |          | word in the buffer, whose result goes to the | frames and an overrun      |         |
+|              | At 40 Mbit/s, 6 ms of spread takes 3,755     |          | modulator as the END tag (GOOD, CRC_FAIL or  | frame, directed run with   |         |
+|              | words with 64800-bit frames, and the frame   |          | ABORTED). A frame is admitted without room   | five 64800-bit frames and  |         |
+|              | still arriving adds 843, for 4,598 words     |          | for its part not yet received: its words are | 6 ms of spread             |         |
+|              | against the 4,095 usable. Admission that     |          | allocated at its start and written as older  |                            |         |
+|              | reserved a whole frame at its start still    |          | frames free them, and a word that arrives    |                            |         |
+|              | needed that room, so five such frames with   |          | before its address is freed ends the frame   |                            |         |
+|              | 6 ms of spread lost the fifth with OVERFLOW. |          | ABORTED with OVERFLOW.                       |                            |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 | R3           | The parser held timestamp, individual        | serious  | Each held type has a maximum length (11, 64, | errors run with oversized  | pass    |
 | held-packet  | addressing, register-write and L1 packets in |          | 60, 768 and 256 bytes). Short packets are    | and corrupted lengths of   |         |
@@ -127,14 +130,17 @@ review plays one stream that holds R1 to R5 together, and passes.
 |              | at one per ts_clk. The input would have to   |          | meanwhile.                                   |                            |         |
 |              | stall or hold about 1,680 bytes.             |          |                                              |                            |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
-| R5           | The walk released only entries for the       | serious  | At each T2 frame start the walk discards all | errors run with late       | pass    |
-| late-frame   | current frame. An entry whose T2 frame had   |          | entries before the current frame (modular    | frames, config run         |         |
-| discard      | passed, or whose context had been disabled,  |          | distance 1 to 2047) with STATUS.LATE, and    | disabling a context with   |         |
-|              | stayed at the index tail. The walk stopped   |          | all entries for it whose context is          | frames queued              |         |
-|              | there for good, nothing behind it was        |          | disabled. Both are counted per context and   |                            |         |
-|              | released, and the buffer filled within 6.55  |          | their words freed as if read.                |                            |         |
-|              | ms, after which all frames were dropped with |          |                                              |                            |         |
-|              | OVERFLOW.                                    |          |                                              |                            |         |
+| R5           | The walk released only entries for the       | serious  | At each T2 frame start the walk discards,    | errors run with late       | pass    |
+| late-frame   | current frame. An entry whose T2 frame had   |          | with STATUS.LATE, every entry that is        | frames, config run         |         |
+| discard      | passed, or whose context had been disabled,  |          | neither the current frame nor after it, and  | disabling a context with   |         |
+|              | stayed at the index tail. The walk stopped   |          | every entry for it whose context is          | frames queued, directed    |         |
+|              | there for good, nothing behind it was        |          | disabled. After it means the rest of the     | run with a stray entry of  |         |
+|              | released, and the buffer filled within 6.55  |          | running superframe or the next superframe,   | another numbering          |         |
+|              | ms, after which all frames were dropped with |          | so no entry of another numbering holds the   |                            |         |
+|              | OVERFLOW. Classing half of the 12-bit frame  |          | walk. Both are counted per context and their |                            |         |
+|              | numbers as after the current one still let   |          | words freed as if read.                      |                            |         |
+|              | such an entry hold the walk for up to 8      |          |                                              |                            |         |
+|              | superframes.                                 |          |                                              |                            |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 
 D1's rewind of the write pointer on a CRC failure is replaced by R2. The
@@ -142,9 +148,9 @@ descriptor is written at frame start, the status word is kept in the buffer and
 the END tag tells the modulator. D2's rewind of the write pointer likewise
 becomes an ABORTED frame.
 
-The statuses above are those at RTL freeze. On the layout of run
-``release2``, D8's budget held: the project's clock check measured 3.040 ns
-of insertion delay from the pad (limit 3.5 ns).
+The statuses above are those of the covering runs on this release's RTL. On
+the layout of run ``release2``, D8's budget held: the project's clock check
+measured 3.040 ns of insertion delay from the pad (limit 3.5 ns).
 
 Review of the clock tree as built
 =================================

@@ -1166,8 +1166,11 @@ testbench.
   cycle, exactly ``ceil(len/4)`` words for a GOOD or CRC_FAIL frame and fewer
   for an ABORTED one. On a clear with a frame open, it ends the frame ABORTED in
   the first cycle of the clear and is quiet afterwards.
-* Every frame with a descriptor is written at its full size, ``ceil(len/8)``
-  data words and a status word.
+* Every frame with a descriptor keeps its full size, ``ceil(len/8)`` data
+  words and a status word. An ABORTED frame skips the data words it did not
+  receive, and an overrun frame those after the overrun.
+* ``wr_ptr`` never meets ``free_ptr`` while older frames hold words of the
+  open frame.
 * The scheduler does not read at or beyond ``wr_ptr``. ``free_ptr`` runs ahead
   of ``wr_ptr`` only after the open frame has been discarded or cut, and then
   by no more than the rest of that frame.
