@@ -89,6 +89,60 @@ foreach pin [reset_registers rst_n] {
 puts [format "rst_n registers: %d clock pins more than 0.5 ns under the scan_clk median of %.3f ns" \
   [llength [concat {*}[dict values $early_resets]]] $scan_median]
 
+# ---------------------------------------------------------------
+# tx_clk output
+# ---------------------------------------------------------------
+
+# In shift mode the tester strobes the tx_clk pad 10 ns before the next
+# scan_clk edge, half a period after the divider's falling-edge launch.
+# With the divider 3.5 ns down the clock tree and 0.6 mm from its pad the
+# path missed by 0.292 ns (run release6, signoff slack). Its cells are
+# sized up, since the resizer's sizing moves left it at -0.279 ns there,
+# and where that is not enough the balance's delay cells ahead
+# of the divider's clock inverter come out. In functional mode tx_clk is
+# forwarded with the data that it strobes, and the divider's own input
+# has half a period.
+set tx_clk_margin 0.1
+
+proc tx_clk_slack {} {
+  set paths [find_timing_paths -to [get_ports tx_clk] -path_delay max]
+  if {![llength $paths]} { error "eco_shift: no timed path to tx_clk" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Cells of the worst path to tx_clk, the divider first
+proc tx_clk_cells {} {
+  set path [lindex [find_timing_paths -to [get_ports tx_clk] -path_delay max] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {$name ni $cells} { lappend cells $name }
+  }
+  return $cells
+}
+
+# Delay cells with one load each, back from the divider's clock inverter
+proc divider_delays {divider} {
+  set inverter [[[[$divider findITerm CLK] getNet] getFirstOutput] getInst]
+  if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+    error "eco_shift: the divider's clock comes from [[$inverter getMaster] getName], not an inverter"
+  }
+  set delays {}
+  set net [[$inverter findITerm A] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clock_delay* [$driver getName]]} break
+    lappend delays [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $inverter $delays]
+}
+
+set tx_clk_before [tx_clk_slack]
+puts [format "tx_clk output: %.3f ns before repair" $tx_clk_before]
+
 set hold_worst 1e9
 foreach scene [get_scenes] {
   set hold_worst [expr {min($hold_worst, [nanoseconds [sta::worst_slack_scene [sta::find_scene $scene] min]])}]
@@ -97,13 +151,41 @@ set limit_pins [llength [limit_violators]]
 set slow_clock_nets [dict size [clock_slew_nets $clock_slew_limit]]
 puts [format "shift ECO: hold %.3f ns, %d pins over their slew or capacitance limit, %d clock nets over the clock-pin slew limit before repair" \
   $hold_worst $limit_pins $slow_clock_nets]
-if {$hold_worst >= 0 && !$limit_pins && !$slow_clock_nets && ![dict size $early_resets]} {
+if {$hold_worst >= 0 && !$limit_pins && !$slow_clock_nets && ![dict size $early_resets] &&
+    $tx_clk_before >= $tx_clk_margin} {
   write_db $build_dir/eco_shift.odb
   file copy -force $reports/eco_shift_before_summary.txt $reports/eco_shift_summary.txt
   exit
 }
 
 set locations [eco_begin]
+
+# The divider becomes a 2x flip-flop and each buffer after it 16x
+set resized {}
+if {$tx_clk_before < $tx_clk_margin} {
+  set cells [tx_clk_cells]
+  set divider [[ord::get_db_block] findInst [lindex $cells 0]]
+  foreach name $cells {
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {[regsub {^(sg13g2_sdfrbpq)_1$} $master {\1_2} bigger] || [regsub {^(sg13g2_buf)_(1|2|4|8)$} $master {\1_16} bigger]} {
+      replace_cell [get_cells $name] $bigger
+      lappend resized $name
+    }
+  }
+}
+set tx_clk_sized [tx_clk_slack]
+set removed {}
+if {$tx_clk_sized < $tx_clk_margin} {
+  lassign [divider_delays $divider] inverter removed
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+    set wire [[[$inverter findITerm A] getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+puts [format "tx_clk output: %.3f ns after sizing %s, %.3f ns with %d delay cells taken out of the divider's clock (%s)" \
+  $tx_clk_sized [join $resized " "] [tx_clk_slack] [llength $removed] [join $removed " "]]
+
 set reset_delays 0
 dict for {net pins} $early_resets {
   set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $scan_latencies $pin}]]
@@ -118,6 +200,18 @@ puts "rst_n registers: $reset_delays delay cells"
 mend_clock_slew $clock_slew_limit [register_latencies scan_clk]
 mend_limits
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization
+# A resized cell that stays put keeps its wires, which then miss its pins
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name] || [lindex [dict get $locations $name] 1] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
 eco_end $locations $fill_cells $reports eco_shift
 write_db $build_dir/eco_shift.odb
 
