@@ -796,7 +796,8 @@ module fb_ctrl #(
       // Every packed word reaches its bank in the next cycle
       if (write_issued)
         assert (bank_wen == BANKS'(1 << write_issued_bank));
-      assert (!(start_seen && frame_start));
+      if (start_seen)
+        assert (!frame_start);
       write_issued      <= write_valid & !clear;
       write_issued_bank <= write_bank;
       start_seen        <= frame_start;
