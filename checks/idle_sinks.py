@@ -26,6 +26,7 @@ REASONS = [
     (r"u_core\.u_fe_reset\.",                     "front-end reset handshake"),
     (r"u_core\.u_scheduler\.u_cg_compare|u_core\.u_scheduler\.", "emission compare on its own gate, once per elementary period"),
     (r"u_core\.(in_valid|fe_ts_clear)|u_core\.u_gate_ts_input\.", "ts_valid input register, ts-side clear and the TS data gate"),
+    (r"scan_lockup_ts$",                          "scan lockup latch, on the clock of the ts flip-flop ahead of it in chain 0, which the chain order can put on the ts_clk root"),
     (r"u_core\.u_jtag_tap\.|u_core\.(stats_select|stats_request_tck|bist_run_tck)\b|core_jtag_tdo", "TAP on jtag_tck, runs only while the tester drives TCK"),
 ]
 
