@@ -15,9 +15,10 @@ macros in a ring of 64 pads on a 2,680 µm square die. Configuration arrives
 in band, and the registers cannot be read from the board. The board sees the
 chip's state only through six status pins and the TAP.
 
-The design is not signed off. Measured figures come from run ``release5``,
-the run of release 1.4 (``make signoff`` from a clean clone of commit
-3cd1e38 with an empty build folder), unless another run is named. These notes were written from the Otsego-T2MI
+The design is not signed off. Measured figures come from run ``release6``,
+the run of release 1.5 (a clean clone with an empty build folder, built and
+signed off at commit e7a1232, as the README states), unless another run is
+named. These notes were written from the Otsego-T2MI
 specification and interface, the constraints, the sign-off open items and
 the run records, and nothing was run for them.
 
@@ -57,22 +58,23 @@ each.
 The clock enters at the middle of the north side and runs on a buffer trunk
 to the level 1 clock gates near the core centre (Otsego-T2MI specification,
 section 6.4). The project's clock tree check measures the routed tree from
-the ``clk`` pad over 5,061 sinks at the slow corner, with the results given
+the ``clk`` pad over 5,082 sinks at the slow corner, with the results given
 below.
 
 =======================================  ========  ===========  ==========
 Figure                                   Limit     Measured     Run
 =======================================  ========  ===========  ==========
-Insertion delay, latest                  3.5 ns    3.194 ns     release5
-Insertion delay, earliest                none      2.644 ns     release5
-Skew                                     0.6 ns    0.550 ns     release5
-``tx_clk`` divider clock, falling edge   none      2.750 ns     release5
+Insertion delay, latest                  3.5 ns    3.580 ns     release6
+Insertion delay, earliest                none      2.890 ns     release6
+Skew                                     0.6 ns    0.690 ns     release6
+``tx_clk`` divider clock, falling edge   none      3.025 ns     release6
 =======================================  ========  ===========  ==========
 
-The latest sink is the status register ``core_st_tb_lock`` and the
-earliest ``u_core.u_scheduler.remaining[3]``. Both figures meet their limits
-(release 1.2, run ``release3``: 3.149 and 0.663 ns). The skew bears on hold
-inside the core, which sign-off met at every corner.
+The latest sink is the capture register
+``u_core.u_fb_ctrl.g_bank[0].u_ram.rd_data[24]`` and the earliest
+``u_core.u_fb_ctrl.bank_addr[5][6]``. Both figures miss their limits and are
+open items (release 1.4, run ``release5``: 3.194 and 0.550 ns). The skew
+bears on hold inside the core, which sign-off met at every corner.
 
 2.2 Forwarded clock and modulator timing
 ----------------------------------------
@@ -100,7 +102,7 @@ Load on each output, at most                10 pF
 
 Before pad mismatch and on-chip variation, this leaves 5.12 ns of setup
 margin and 3.21 ns of hold margin (Otsego-T2MI specification, section 4.2).
-The sign-off of run ``release5`` lists no miss on these outputs in any mode.
+The sign-off of run ``release6`` lists no miss on these outputs in any mode.
 Scan chain 1 starts on the falling-edge divider, so ``scan_out1`` changes on
 the rising edge, as ``scan_out0`` does.
 ``tx_clk`` is low during ``rst_n`` and first rises in core cycle 1 after
@@ -172,9 +174,9 @@ synchronizer and must not take two pins as one word (Otsego-T2MI interface,
 section 5.4). The constraints bound each path to 8.4 ns from the clock pin
 of its register into 10 pF, with clock latency left out. Measured from the
 ``clk`` pad, a change therefore reaches the pin within 8.4 ns plus the
-register's insertion delay (at most 3.194 ns in run ``release5``). Run
-``release5`` met the bound, and the project's check found every status pin
-driven straight from a flip-flop.
+register's insertion delay (at most 3.580 ns, the latest sink of the tree,
+in run ``release6``). Run ``release6`` met the 8.4 ns bound, and the
+project's check found every status pin driven straight from a flip-flop.
 
 ``st_crc_err``, ``st_overflow`` and ``st_late`` are the sticky bits of
 ``STATUS`` and stay high until cleared in band by a write of 1. ``st_fef``
@@ -300,7 +302,7 @@ the stored frames, the index, the pending emission and both L1 copies. A
 leaves the run bit set.
 
 BIST passed on all 12 macros in the gate-level simulation of the final
-netlist of run ``release5``, within its sign-off (24 of 24 items).
+netlist of run ``release6``, within its sign-off (24 of 24 items).
 
 5.3 Scan
 --------
@@ -334,9 +336,10 @@ The constraints assume that the tester drives every input between 5 and
 the next rising edge, both at the pins. The chain order, with each flop's
 clock edge, is written by the scan stage with the netlist.
 
-The shift simulation of the final netlist passed 2,785 bits through each
-chain (run ``release5``), and its sign-off met setup and hold in shift mode
-at every corner, and the ``scan_clk`` port skew (0.522 ns, limit 1.2 ns).
+The shift simulation of the final netlist passed 2,796 bits through each
+chain (run ``release6``), and its sign-off met setup and hold in shift mode
+at every corner, and the ``scan_clk`` port skew (0.542 ns, limit 1.2 ns).
+The ``tx_clk`` output has the least shift-mode margin, +0.079 ns.
 
 6 Supplies and power
 ====================
@@ -348,25 +351,27 @@ The core runs at 1.20 V, signed off at 1.08 V (slow, 125 C) and 1.32 V
 (fast, -40 C). The pad ring is at 3.3 V, with pad corners of 3.0 and 3.6 V.
 The core is fed from four VDD and four VSS pads, one of each on every side,
 and the pad ring from six IOVDD and six IOVSS pads (section 3.1). The core
-grid is a TopMetal1 and TopMetal2 ring and mesh from the core pads. The
+grid is a TopMetal1 and TopMetal2 ring and mesh, and each core supply pad is
+joined to its ring line by its own stub onto the pad's rail pin (Otsego-T2MI
+specification, section 6.3). The
 static IR limit is 2% per rail at 1.25 times full-load power, which is 1.6%
 at full load. The chip is one level, so the whole limit belongs to it. The
 drop is measured on the die from the core supply pads, and package and
 board drops are not in it.
 
-The static IR drop of run ``release5`` is given below as a share of 1.08 V.
-The sign-off reads it at its own full-load workload. The project's check
-reads it at 1.25 times full load, which is 3.60 mW of standard cells and
-macros, fed from the four VDD and four VSS pads.
+The static IR drop of run ``release6`` is given below as a share of 1.08 V.
+Both analyses feed each rail at the pad ends of its four stubs. The
+sign-off reads it at its own full-load workload. The project's check reads
+it at 1.25 times full load, which is 3.71 mW of standard cells and macros.
 
 ============================  ==================  ==================  ======  ==========
 Workload                      VDD                 VSS                 Limit   Run
 ============================  ==================  ==================  ======  ==========
-full load, sign-off           0.523 mV (0.044%)   0.541 mV (0.045%)   1.6%    release5
-1.25 times full load          3.27 mV (0.30%)     2.87 mV (0.27%)     2%      release5
+full load, sign-off           0.481 mV (0.040%)   0.529 mV (0.044%)   1.6%    release6
+1.25 times full load          3.26 mV (0.30%)     3.76 mV (0.35%)     2%      release6
 ============================  ==================  ==================  ======  ==========
 
-The worst drop at 1.25 times full load lies near (1595, 1615) µm on VDD. The maps
+The worst drop at 1.25 times full load lies near (1636, 1913) µm on VSS. The maps
 are kept with the run records.
 
 6.2 Power
@@ -381,23 +386,23 @@ corner.
 ==============  ==========  ============  ==========  ============  ======  ==========
 Workload        Slow        Of full load  Typical     Of full load  Limit   Run
 ==============  ==========  ============  ==========  ============  ======  ==========
-full load       2,838 µW    100%          3,451 µW    100%          none    release5
-partial load    1,817 µW    64.0%         2,192 µW    63.5%         40%     release5
-idle            1,339 µW    47.2%         1,602 µW    46.4%         15%     release5
+full load       2,933 µW    100%          3,563 µW    100%          none    release6
+partial load    1,890 µW    64.4%         2,278 µW    63.9%         40%     release6
+idle            1,396 µW    47.6%         1,670 µW    46.9%         15%     release6
 ==============  ==========  ============  ==========  ============  ======  ==========
 
-Both ratios miss their limits. Of the 1,339 µW in idle, the always-open
-branch behind ``u_cg_free`` draws 632 µW, the ungated ``core_clk`` network
-130 µW and the delay cells of the balance 134 µW. The part that the clock
+Both ratios miss their limits. Of the 1,396 µW in idle, the always-open
+branch behind ``u_cg_free`` draws 677 µW, the ungated ``core_clk`` network
+131 µW and the delay cells of the balance 121 µW. The part that the clock
 plan runs in every idle cycle whatever the layout (the ``core_clk`` root
 and trunk, the level 1 gates and their enable flip-flops, the ``ts_clk``
 and ``jtag_tck`` roots, the phase counter, the ``tx_clk`` divider and all
-leakage) is 347 µW, 12.2% of full load (``make power-floor``). The figures rest on the
+leakage) is 344 µW, 11.7% of full load (``make power-floor``). The figures rest on the
 testbench's workloads and on the flow's extraction, read at the slow
 corner with its capacitance scaled by 1.12 as sign-off reads it (up to
 release 1.1 it was read unscaled there). No SRAM enable was high in
-109,673 idle cycles, and 99.5% of the flops (5,502 of 5,529) stand behind
-clock gates (run ``release5``).
+109,671 idle cycles, and 99.5% of the flops (5,525 of 5,552) stand behind
+clock gates (run ``release6``).
 
 The power of the whole chip at the slow corner is split below. The macro
 figures rest on the kit's SRAM model and Liberty and are estimates.
@@ -405,15 +410,15 @@ figures rest on the kit's SRAM model and Liberty and are estimates.
 =====================  ===========  ===========  ===========  ==========
 Part                   Full         Partial      Idle         Run
 =====================  ===========  ===========  ===========  ==========
-standard cells         2,838 µW     1,817 µW     1,339 µW     release5
-macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release5
-pads                   8,518 µW     7,857 µW     7,573 µW     release5
-whole chip             11,396 µW    9,702 µW     8,936 µW     release5
+standard cells         2,933 µW     1,890 µW     1,396 µW     release6
+macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release6
+pads                   8,518 µW     7,857 µW     7,572 µW     release6
+whole chip             11,490 µW    9,775 µW     8,994 µW     release6
 =====================  ===========  ===========  ===========  ==========
 
-At the typical corner the whole chip drew 14,082 µW at full load and
-11,035 µW in idle (run ``release5``). The sign-off of run ``release5`` gives
-one power figure, 14.02 mW, read at the typical corner on its own workload.
+At the typical corner the whole chip drew 14,193 µW at full load and
+11,102 µW in idle (run ``release6``). The sign-off of run ``release6`` gives
+one power figure, 14.13 mW, read at the typical corner on its own workload.
 The pads' share fell from run ``release1`` (16,074 µW at full load, slow)
 with the routed layout; the cause was not looked into.
 
@@ -425,26 +430,29 @@ an abstract LEF, the extracted SPEF and the SDC beside it, and ``make
 views`` writes Liberty timing models at the slow, typical and fast corners.
 The slow and fast models are written from the extraction with its
 capacitance scaled as sign-off scales it. Views made from the layout of run
-``release5`` come from a layout that is not signed off.
+``release6`` come from a layout that is not signed off.
 
 8 Open items
 ============
 
-The sign-off of run ``release5`` did not pass: it ended open on one row.
+The sign-off of run ``release6`` did not pass: it ended open on one row.
 Every miss is listed below with its figure, and each has its row among the
 open items.
 
 +----------------------------+--------------------------------------------------+----------------------------------+
-| Item                       | Figure (run ``release5``)                        | Limit or state                   |
+| Item                       | Figure (run ``release6``)                        | Limit or state                   |
 +============================+==================================================+==================================+
 | ``otsego_chip:routing:``   | the 44 port pins on the bond pads' TopMetal2 are | a fault of the check on signoff  |
 | ``top_layer``              | counted as nets above Metal5. No signal wire     | 1.6d, tried again with the same  |
 |                            | lies above Metal5 (runs ``flow5``, ``release1``, | result                           |
 |                            | ``release2``, ``flow12``, ``release3``,          |                                  |
-|                            | ``release4`` and ``release5``)                   |                                  |
+|                            | ``release4``, ``release5`` and ``release6``)     |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
-| ``power_ratios``           | idle 47.2%, partial 64.0% of full-load           | 15% and 40%                      |
+| ``power_ratios``           | idle 47.6%, partial 64.4% of full-load           | 15% and 40%                      |
 |                            | standard-cell power at the slow corner           |                                  |
++----------------------------+--------------------------------------------------+----------------------------------+
+| ``clock_tree``             | insertion 3.580 ns and skew 0.690 ns over 5,082  | 3.5 ns and 0.6 ns                |
+|                            | sinks, from the pad                              |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
 
 For the board, no functional timing miss is listed: sign-off met setup and

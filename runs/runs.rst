@@ -101,6 +101,13 @@ release5       routed        -0.921    -7.696    +0.032    --        0      687,
 release5       ECO           -0.333    -2.204    +0.005    --        0      702,915
 release5       shift hold    +0.299    0.000     +0.048    --        0      703,528
 release5       sign-off      +0.148    --        +0.048    --        0      703,528
+pdn-trial      sign-off      --        --        --        --        --     --
+release6       cts           +0.046    0.000     +0.065    --        --     682,859
+release6       global route  -0.611    -26.89    -0.201    0         --     687,523
+release6       routed        -0.900    -5.492    -0.008    --        0      695,650
+release6       ECO           -0.418    -2.470    +0.014    --        0      711,410
+release6       shift hold    +0.079    0.000     +0.047    --        0      712,147
+release6       sign-off      +0.079    --        +0.047    --        0      712,147
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -125,7 +132,15 @@ with ``release3-power.rst``, the power table of release 1.2, ``flow14.rst``
 repeat-flow14), ``release4.rst`` (which also covers repeat-release4) with ``release4-power.rst``, the power
 table of release 1.3, and ``release5.rst`` (which also covers release5-pre,
 order-check, repeat-release5 and retry-routing-2) with
-``release5-power.rst``, the power table of release 1.4.
+``release5-power.rst``, the power table of release 1.4, and ``release6.rst``
+(which also covers pdn-trial) with ``release6-power.rst``, the power table
+of release 1.5.
+
+``pdn-trial`` was ``make gds`` of release 1.4's RTL with the first form of
+the supply pad stubs, and a sign-off of its grid, routing, power, IR, DRC
+and LVS alone: routing and LVS found a VDD to VSS short on TopMetal2 where
+the ring's VSS stubs cross the west and east VDD pads, which the stubs of
+``release6`` keep clear of.
 
 ``release5-pre`` was a clean clone of commit 5f629fa, stopped in its ECO
 once its routed figures differed from ``release4``'s on the same scan
@@ -152,7 +167,7 @@ at global route before repair against -1.55 ns in ``flow5``. It was stopped
 there. Only the ts_rx change was kept.
 
 ``signoff.csv`` is written by ``signoff run signoff/otsego_chip.toml --record``
-and holds the main figures of the last run recorded, ``release5``.
+and holds the main figures of the last run recorded, ``release6``.
 
 From ``flow9`` on, the flow reads parasitics as sign-off does (kit vias,
 capacitance scaled 1.12 slow and 0.88 fast), so its WNS figures are not
