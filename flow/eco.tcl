@@ -87,8 +87,13 @@ proc rising_latencies {} {
   return $latencies
 }
 
+# Latency window, each limit the specification's less 0.05 ns. The top is
+# counted from the clock pad pin, as the project's clock check counts it.
 set clock_top    3.45
 set clock_window 0.55
+proc pad_arrival {} {
+  return [get_property [get_pins u_pad_clk/pad] arrival_max_rise]
+}
 
 # ---------------------------------------------------------------
 # Clock-pin slew, ahead of the latency window
@@ -111,7 +116,7 @@ if {[dict size [clock_slew_nets $clock_slew_limit]]} {
 
 write_clock_latencies $reports/eco_clock_before.txt
 set values [dict values [rising_latencies]]
-set clock_late [expr {[tcl::mathfunc::max {*}$values] > min($clock_top, [tcl::mathfunc::min {*}$values] + $clock_window)}]
+set clock_late [expr {[tcl::mathfunc::max {*}$values] > min($clock_top + [pad_arrival], [tcl::mathfunc::min {*}$values] + $clock_window)}]
 set slow_clock_nets [dict size [clock_slew_nets $clock_slew_limit]]
 
 # A database that meets timing is passed on as it is
@@ -146,7 +151,7 @@ foreach round {1 2 3 4} {
   set latencies [rising_latencies]
   set values [dict values $latencies]
   set earliest [tcl::mathfunc::min {*}$values]
-  set top [expr {min($clock_top, $earliest + $clock_window)}]
+  set top [expr {min($clock_top + [pad_arrival], $earliest + $clock_window)}]
   set cells [dict create]
   dict for {pin latency} $latencies {
     if {$latency <= $top} continue
@@ -167,10 +172,10 @@ foreach round {1 2 3 4} {
 # Early sinks. The late tail that no delay cell explains stays, so each
 # sink below the window's bottom, taken from the latest rising sink, gets
 # a cell in front of the highest tree cell above it whose sinks all stay at
-# or under the latest with that cell's delay: a 1x buffer (about 0.12 ns)
-# where that covers the shortfall, else a delay cell (about 0.7 ns). The
-# walk stops below the level 1 gates, so nothing goes on the trunk, and
-# below any cell with a sink that a cell of this round already delays.
+# or under the latest with that cell's delay: the fastest of a 1x buffer
+# and the three delay cells that covers the shortfall. The walk stops
+# below the level 1 gates, so nothing goes on the trunk, and below any
+# cell with a sink that a cell of this round already delays.
 proc clock_driver {pin} {
   set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
   if {$driver eq ""} { return "" }
@@ -184,7 +189,9 @@ proc clock_input {cell} {
   set pin [expr {[string match sg13g2_slgcp* [get_property [get_cells $cell] ref_name]] ? "CLK" : "A"}]
   return [get_full_name [get_pins $cell/$pin]]
 }
-set slower_cells {sg13g2_buf_1 0.15 sg13g2_dlygate4sd3_1 0.72}
+# Delays at the slow corner on a clock net's load
+set delay_ladder {sg13g2_buf_2 0.12 sg13g2_buf_1 0.15 sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.34 sg13g2_dlygate4sd3_1 0.62}
+set slower_cells [lrange $delay_ladder 2 end]
 set early_cells 0
 set latest [tcl::mathfunc::max {*}[dict values [rising_latencies]]]
 set bottom [expr {$latest - $clock_window}]
@@ -197,7 +204,7 @@ foreach round {1 2 3} {
     if {[dict exists $handled $pin]} continue
     set shortfall [expr {$bottom - $latency}]
     set type sg13g2_dlygate4sd3_1
-    set delay 0.72
+    set delay 0.62
     foreach {candidate value} $slower_cells {
       if {$value >= $shortfall} { set type $candidate; set delay $value; break }
     }
@@ -260,6 +267,79 @@ write_db $build_dir/eco.odb
 
 extract_corners $build_dir/eco.spef
 report_parasitic_annotation
+
+# ---------------------------------------------------------------
+# Latency window on the extraction
+# ---------------------------------------------------------------
+
+# The early cells are placed on latencies read before the changed nets
+# have wires. In run release6 the bank 0 and 1 registers came out of
+# routing 0.34 ns later than that reading (three cells stacked over the
+# rounds, one a 1x buffer at the end of a 0.36 pF net), and the project's
+# clock check read 0.690 ns of skew and 3.580 ns of insertion. So the
+# routed tree is read again, and each sink above the window's top has the
+# nearest delay cell in its path made faster along the ladder, by the
+# least step that brings it under the top, or else the largest step that
+# keeps every sink of that cell at or over the earliest. Then the changed
+# cells are routed again.
+proc window_delay_cell {pin} {
+  set pin [get_pins $pin]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} { return "" }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[regexp {^clock_(delay|eco)} $name] && [string match sg13g2_dlygate* $master]} { return $name }
+    if {![regexp {^sg13g2_(buf|dlygate|slgcp)} $master]} { return "" }
+    set pin [get_pins [clock_input $name]]
+  }
+  return ""
+}
+
+write_clock_latencies $reports/eco_clock_routed.txt
+set trim_locations ""
+set trimmed 0
+foreach round {1 2} {
+  set latencies [rising_latencies]
+  set values [dict values $latencies]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set top [expr {min($clock_top + [pad_arrival], $earliest + $clock_window)}]
+  set changes [dict create]
+  foreach {pin latency} [lsort -real -decreasing -stride 2 -index 1 $latencies] {
+    if {$latency <= $top} break
+    set cell [window_delay_cell $pin]
+    if {$cell eq "" || [dict exists $changes $cell]} continue
+    set below [lmap sink [tree_sinks $cell] {expr {[dict exists $latencies $sink] ? [dict get $latencies $sink] : 1e9}}]
+    set low [tcl::mathfunc::min {*}$below]
+    set high [tcl::mathfunc::max {*}[lmap value $below {expr {$value < 1e9 ? $value : [continue]}}]]
+    set delay [dict get $delay_ladder [get_property [get_cells $cell] ref_name]]
+    set choice ""
+    foreach {type value} [lsort -real -decreasing -stride 2 -index 1 $delay_ladder] {
+      if {$value >= $delay || $low - ($delay - $value) < $earliest} continue
+      set choice $type
+      if {$high - ($delay - $value) <= $top} break
+    }
+    if {$choice ne ""} { dict set changes $cell $choice }
+  }
+  puts [format "clock window round %d: %.3f to %.3f ns, top %.3f ns, %d cells made faster" \
+    $round $earliest [tcl::mathfunc::max {*}$values] $top [dict size $changes]]
+  if {![dict size $changes]} break
+  if {$trim_locations eq ""} { set trim_locations [eco_begin] }
+  dict for {cell type} $changes {
+    replace_cell [get_cells $cell] $type
+    incr trimmed
+  }
+}
+if {$trimmed} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  eco_end $trim_locations $fill_cells $reports eco_window
+  write_db $build_dir/eco.odb
+  extract_corners $build_dir/eco.spef
+  report_parasitic_annotation
+}
+write_clock_latencies $reports/eco_clock_final.txt
+
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -scenes slow -fields {slew cap fanout} -digits 3 > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -16,8 +16,8 @@ proc eco_begin {} {
 
 # After the edits. Cells that stay put keep their wires: every cell is
 # locked through the legalization but the new, resized and moved ones, and each
-# net of a cell that moved loses its wires, so that the router takes it
-# again. Then fill, detailed routing and up to two rounds of antenna
+# net of a cell that moved or was resized loses its wires, so that the
+# router takes it again (a resized cell's pins lie elsewhere). Then fill, detailed routing and up to two rounds of antenna
 # repair, reports named after PREFIX.
 proc eco_end {locations fill_cells reports prefix} {
   set block [ord::get_db_block]
@@ -39,7 +39,7 @@ proc eco_end {locations fill_cells reports prefix} {
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $locations $name] && [lindex [dict get $locations $name] 0] eq [$inst getLocation]} continue
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     incr moved
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -48,7 +48,7 @@ proc eco_end {locations fill_cells reports prefix} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
   }
-  puts "$prefix: $moved new or moved cells"
+  puts "$prefix: $moved new, moved or resized cells"
   global_route -end_incremental -allow_congestion
 
   filler_placement $fill_cells

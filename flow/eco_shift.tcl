@@ -200,18 +200,6 @@ puts "rst_n registers: $reset_delays delay cells"
 mend_clock_slew $clock_slew_limit [register_latencies scan_clk]
 mend_limits
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization
-# A resized cell that stays put keeps its wires, which then miss its pins
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $locations $name] || [lindex [dict get $locations $name] 1] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-
 eco_end $locations $fill_cells $reports eco_shift
 write_db $build_dir/eco_shift.odb
 
