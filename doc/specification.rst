@@ -634,11 +634,18 @@ The tree is built in the following order.
    drawn, so that the window holds their stages.
 #. The clock ECO then replaces the delay cell in front of the latest sinks
    by a buffer, where no sink below it would fall under the earliest, and
-   puts a delay cell or buffer in front of the highest tree cell above each
-   sink more than 0.55 ns under the latest. A pin that is still over the
-   slew limit is mended only where the window has room: a buffer where its
-   pins stay 0.25 ns under the latest sink, a split where the gate's
-   registers stay 0.2 ns over the earliest.
+   puts a cell in front of the highest tree cell above each sink more than
+   0.55 ns under the latest: the fastest of a 1x buffer and the three delay
+   cells (about 0.15, 0.26, 0.34 and 0.62 ns) that covers the shortfall. A
+   pin that is still over the slew limit is mended only where the window
+   has room: a buffer where its pins stay 0.25 ns under the latest sink, a
+   split where the gate's registers stay 0.2 ns over the earliest.
+#. Those cells are placed on latencies read before their nets have wires,
+   so once the ECO is routed and extracted the window is read again. Each
+   sink above its top (3.45 ns from the clock pad pin, or 0.55 ns over the
+   earliest sink) has the nearest delay cell in its path made faster by
+   the least step that brings it under, where no sink of that cell falls
+   under the earliest, and the changed cells are routed again.
 #. A second ECO on the routed extraction repairs hold under the shift
    constraints, where the ts registers run on scan_clk and the paths between
    them and the core registers cross the difference between the two trees'

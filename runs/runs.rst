@@ -108,6 +108,11 @@ release6       routed        -0.900    -5.492    -0.008    --        0      695,
 release6       ECO           -0.418    -2.470    +0.014    --        0      711,410
 release6       shift hold    +0.079    0.000     +0.047    --        0      712,147
 release6       sign-off      +0.079    --        +0.047    --        0      712,147
+window-trial   ECO reading   --        --        --        --        --     --
+release7       ECO           -0.424    -2.537    +0.021    --        0      711,178
+release7       shift hold    +0.056    0.000     +0.050    --        0      711,769
+release7       sign-off      +0.056    --        +0.050    --        0      711,769
+repeat-rel7    shift hold    +0.056    --        +0.050    --        0      711,769
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -134,7 +139,9 @@ table of release 1.3, and ``release5.rst`` (which also covers release5-pre,
 order-check, repeat-release5 and retry-routing-2) with
 ``release5-power.rst``, the power table of release 1.4, and ``release6.rst``
 (which also covers pdn-trial) with ``release6-power.rst``, the power table
-of release 1.5.
+of release 1.5, and ``release7.rst`` (which also covers window-trial,
+release7-bench and repeat-rel7) with ``release7-power.rst``, the power
+table of release 1.6.
 
 ``pdn-trial`` was ``make gds`` of release 1.4's RTL with the first form of
 the supply pad stubs, and a sign-off of its grid, routing, power, IR, DRC
@@ -167,7 +174,7 @@ at global route before repair against -1.55 ns in ``flow5``. It was stopped
 there. Only the ts_rx change was kept.
 
 ``signoff.csv`` is written by ``signoff run signoff/otsego_chip.toml --record``
-and holds the main figures of the last run recorded, ``release6``.
+and holds the main figures of the last run recorded, ``release7``.
 
 From ``flow9`` on, the flow reads parasitics as sign-off does (kit vias,
 capacitance scaled 1.12 slow and 0.88 fast), so its WNS figures are not
