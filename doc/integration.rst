@@ -246,7 +246,8 @@ The order below brings the chip from power-up to operation.
    interface, sections 3.6 and 4).
 #. Apply 1PPS. ``st_tb_lock`` rises after three good edges. The seconds
    count is loaded through ``SECONDS_LOAD_HI`` and ``SECONDS_LOAD_LO`` at
-   the next applied edge.
+   the next applied edge, so write ``SECONDS_LOAD_HI`` before
+   ``SECONDS_LOAD_LO``.
 
 After ``rst_n`` rises the output carries IDLE bytes with ``tx_clk``
 running, until the first timestamp fires. It carries no L1 until an

@@ -140,6 +140,12 @@ Gaps with ``ts_valid`` low may fall anywhere. The rules below apply.
 * A bad packet, or a lost packet with the T2-MI PID, aborts the open T2-MI
   packet and sends ``ts_rx`` to HUNT.
 
+A packet is processed by the third rising edge of ``ts_clk`` after its last
+byte, so ``ts_clk`` must not stop before it. A packet of at most 3 payload
+bytes that starts at the pointer target where the packet before it is aborted
+can take until the sixth edge, because the abort first pads its group of words
+(Otsego-T2MI specification, section 10).
+
 2.2 T2-MI packet reassembly
 ---------------------------
 
@@ -181,6 +187,8 @@ failed CRC is still sent, with END CRC_FAIL, and any other packet is dropped.
 -----------------
 
 The packet types handled and their accepted payload lengths are given below.
+Lengths in bytes are ``ceil(payload_len/8)``, and where the table gives
+``payload_len`` itself, in bits, no other value is accepted.
 
 +--------+------------------------+------------------------------------------+----------------------------+
 | Type   | Packet                 | Handling                                 | Accepted payload           |
@@ -194,11 +202,12 @@ The packet types handled and their accepted payload lengths are given below.
 | 0x11   | L1-future              | written into the next L1 copy from word  | up to 256 bytes            |
 |        |                        | 192                                      |                            |
 +--------+------------------------+------------------------------------------+----------------------------+
-| 0x20   | timestamp              | staged, then sets the pending emission   | exactly 11 bytes           |
+| 0x20   | timestamp              | staged, then sets the pending emission   | ``payload_len`` 88         |
 +--------+------------------------+------------------------------------------+----------------------------+
 | 0x21   | individual addressing  | staged, then applied as register writes  | up to 64 bytes             |
 +--------+------------------------+------------------------------------------+----------------------------+
-| 0x80   | register write         | staged, then applied as register writes  | 5N bytes, N from 1 to 12   |
+| 0x80   | register write         | staged, then applied as register writes  | ``payload_len`` 40N, N     |
+|        |                        |                                          | from 1 to 12               |
 +--------+------------------------+------------------------------------------+----------------------------+
 | other  | auxiliary I/Q, cell    | read and dropped without effect          | any                        |
 |        | insertion, bias        |                                          |                            |
@@ -274,8 +283,9 @@ passed. ``TX_ID`` is compared while the packet is parsed. A packet is dropped
 whole and sets ``STATUS.CRC_ERR`` when ``ia_length`` runs past the payload, or
 when any ``function_loop_length`` or ``function_length`` is larger than the
 bytes of ``ia_length`` left after it, in any transmitter's entry and for any
-tag. A function that runs past its own entry but not past ``ia_length`` ends
-that entry, and the next entry follows.
+tag. A function that runs past its entry's ``function_loop_length`` but not
+past ``ia_length`` is not applied. Such a function ends its entry, and parsing
+goes on with the next entry from the byte after the entry's loop.
 
 4 Registers
 ===========
@@ -400,16 +410,18 @@ Each T2 frame is sent in the order below.
    BBDATA and END.
 #. IDLE while waiting.
 
-A frame is always sent with ``len`` BBDATA bytes. When its END is not GOOD,
-the BBDATA bytes after the point of the failure are not defined. The next T2
-frame start cuts whatever is still being sent. A baseband frame whose first
-BBHDR byte has gone out and whose END has not gets END CUT, also when only its
-END was left, and that END is the last byte before the P1 block; a byte loaded
-into the output register in the cycle of the frame start has gone out before
-it. A released frame whose first BBHDR byte has not gone out sends no byte. An
-L1 stream is abandoned without an END byte. At an FEF start, a frame in
-progress is cut in the same way, its END goes out before the FEF byte, then
-IDLE for the rest of the FEF part.
+A frame is sent with ``len`` BBDATA bytes unless it is cut. With END CRC_FAIL
+every BBDATA byte is as received. With ABORTED, the BBDATA bytes from the
+start of the 8-byte word in which the abort or overrun falls are not defined,
+counting words from the first BBDATA byte.
+The next T2 frame start cuts whatever is still being sent. A baseband frame
+whose first BBHDR byte has gone out and whose END has not gets END CUT, also
+when only its END was left, and that END is the last byte before the P1 block;
+a byte loaded into the output register in the cycle of the frame start has
+gone out before it. A released frame whose first BBHDR byte has not gone out
+sends no byte. An L1 stream is abandoned without an END byte. At an FEF start,
+a frame in progress is cut in the same way, its END goes out before the FEF
+byte, then IDLE for the rest of the FEF part.
 
 5.4 Status outputs
 ------------------
@@ -471,6 +483,8 @@ c+3. There the timebase measures the error e from ``subsec`` in cycle t.
 * The edge is good when the magnitude of e is ``LOCK_WINDOW`` or less (70 units,
   10 periods, at reset) and bad otherwise.
 
+``subsec`` is below ``SUBSEC_WRAP``/2 when 2 x ``subsec`` < ``SUBSEC_WRAP``.
+
 A realignment replaces the increment at that tick. ``subsec`` becomes 0, so the
 period that starts at cycle t+1 has ``subsec`` 0. ``seconds`` takes the armed
 load value, or else is incremented when ``subsec`` was ``SUBSEC_WRAP``/2 or more,
@@ -495,6 +509,8 @@ and the load is disarmed. The action for each edge is given below.
 
 ``st_tb_lock`` shows the lock state. A write to ``SECONDS_LOAD_LO`` arms the
 load of {``SECONDS_LOAD_HI``, ``SECONDS_LOAD_LO``} for the next applied edge.
+The load takes ``SECONDS_LOAD_HI`` as it is when ``SECONDS_LOAD_LO`` is
+written.
 
 6.3 P1 timing
 -------------
@@ -566,10 +582,11 @@ A test is run with the following steps.
    restarts.
 
 Done and the fail bits are read while the run bit is still 1. Done falls when
-the run bit is cleared, and the fail bits clear when the next test starts. The test is March C- on each macro, 10
-operations per word, so the 512-word macros set its length. The sequence on the
-chip is given in the Otsego-T2MI specification, section 3.6. BIST needs
-``ts_clk`` running, because it starts with the front-end handshake.
+the run bit is cleared, and the fail bits clear when the next test starts. The
+test is March C- on each macro, 10 operations per word, so the 512-word macros
+set its length. The sequence on the chip is given in the Otsego-T2MI
+specification, section 3.6. BIST needs ``ts_clk`` running, because it starts
+with the front-end handshake.
 
 7.3 Statistics
 --------------
@@ -718,8 +735,9 @@ Requests on the registers are listed below.
 +--------------------------------------+--------------------------------------------------------------+
 | ``FRAME_LEN``, ``FRAMES_PER_SF``,    | Whether the running superframe takes the new value at its    |
 | ``FEF_LEN``, ``FEF_INTERVAL`` or     | next frame is free. The next superframe uses the new value.  |
-| ``FEF_ENABLE`` written while a       |                                                              |
-| superframe runs                      |                                                              |
+| ``FEF_ENABLE`` written while a       | A new ``FEF_INTERVAL`` that the running superframe takes     |
+| superframe runs                      | counts its T2 frames from the last FEF part, or from the     |
+|                                      | superframe start before the first.                           |
 +--------------------------------------+--------------------------------------------------------------+
 | ``PLP_MAP`` k written while frames   | Frames keep the context they were admitted to. A frame whose |
 | of context k are stored              | context is disabled when the walk reaches it is discarded. A |
@@ -741,10 +759,11 @@ Resets and BIST that meet traffic are listed below.
 +--------------------------------------+--------------------------------------------------------------+
 | Requests                             | Outcome                                                      |
 +======================================+==============================================================+
-| Front-end reset during a packet      | The open packet is dropped. An open baseband frame ends      |
-|                                      | ABORTED with its full size and, if released, goes out with   |
-|                                      | END 0x02. A staged packet without its END is dropped, and an |
-|                                      | L1 packet in progress is marked invalid in the next copy.    |
+| Front-end reset during a packet      | The open packet is dropped. It does not set                  |
+|                                      | ``STATUS.CRC_ERR``. An open baseband frame ends ABORTED with |
+|                                      | its full size and, if released, goes out with END 0x02. A    |
+|                                      | staged packet without its END is dropped, and an L1 packet   |
+|                                      | in progress is marked invalid in the next copy.              |
 +--------------------------------------+--------------------------------------------------------------+
 | Register-write entries after the one | They may be lost, because the parser is cleared.             |
 | that sets ``FE_RESET`` in the same   |                                                              |

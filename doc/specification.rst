@@ -938,8 +938,9 @@ T2 frame k+1 starts ``FRAME_LEN`` periods after frame k, counted in ticks. With
 ``FEF_INTERVAL``-th T2 frame of the superframe, and ``st_fef`` is high during
 it. After ``FRAMES_PER_SF`` frames, and the FEF part that follows the last one
 if it is due, the superframe ends and the scheduler waits for the next
-emission. ``FRAMES_PER_SF`` and ``FEF_INTERVAL`` of 0 act as 1. ``FRAME_LEN``,
-and ``FEF_LEN`` with FEF enabled, must be at least 1.
+emission. A frame still being sent then runs to its END, and the walk waits
+for the next frame start. ``FRAMES_PER_SF`` and ``FEF_INTERVAL`` of 0 act
+as 1. ``FRAME_LEN``, and ``FEF_LEN`` with FEF enabled, must be at least 1.
 
 The next superframe's timestamp normally arrives while one is running. It is
 armed at once and fires at its time, and a superframe still running then is
@@ -1138,10 +1139,15 @@ released frame that is not out sends no byte: it is counted discarded,
 The L1 data is held in two 256 x 32 macros, the current copy and the next copy,
 chosen by a select flop. The raw L1-current payload is written into the next
 copy from word 0 and the raw L1-future payload from word 192, four bytes to a
-word with the first in bits 31:24. L1 packets are written as they arrive. A
-packet is committed at its END with CRC_OK, and otherwise its part of the next
-copy is marked invalid. Writing an L1-current packet clears the copy's
-committed mark at its first word.
+word with the first in bits 31:24. L1 packets are written as they arrive, the
+first word when the third payload byte (the 9th byte of the T2-MI packet,
+header included) has arrived. A packet is committed at its END with CRC_OK. An
+L1 packet aborted before its 9th byte leaves the next copy as it was. Once its
+first word is written, a failed CRC or an abort marks its part of the next copy
+invalid, and a packet of 2 payload bytes or less, which writes nothing before
+its END, leaves the copy as it was. An L1 packet outside its accepted length is
+not written and leaves the next copy as it was. Writing an L1-current packet
+clears the copy's committed mark at its first word.
 
 At the first frame start of a superframe, before that frame's L1 is read, the
 copies swap if the next copy holds a committed L1-current packet. The new next
