@@ -287,6 +287,42 @@ tag. A function that runs past its entry's ``function_loop_length`` but not
 past ``ia_length`` is not applied. Such a function ends its entry, and parsing
 goes on with the next entry from the byte after the entry's loop.
 
+3.8 Latency
+-----------
+
+The time from the pins to the effect of a packet is bounded as given below. It
+is counted from the rising edge of ``ts_clk`` that takes the byte named, and
+was measured on the RTL in run ``latency-rtl`` with ``ts_clk`` at 27 MHz and
+10 MHz. Within each bound it varies with the phase of ``clk`` against
+``ts_clk`` and with the traffic just before the packet.
+
++------------------------------------------+------------------------------+--------------------------------+
+| Effect                                   | Counted from                 | Within                         |
++==========================================+==============================+================================+
+| k-th register write of a register-write  | the packet's last byte       | 3 ts_clk periods and 11 + k    |
+| or individual addressing packet applied  |                              | core cycles                    |
++------------------------------------------+------------------------------+--------------------------------+
+| emission of a timestamp armed            | the packet's last byte       | 3 ts_clk periods and 16 core   |
+|                                          |                              | cycles                         |
++------------------------------------------+------------------------------+--------------------------------+
+| ``STATUS.CRC_ERR`` set by a CRC failure, | the packet's last byte       | 3 ts_clk periods and 11 core   |
+| a length error or an addressing overrun  |                              | cycles                         |
++------------------------------------------+------------------------------+--------------------------------+
+| ``STATUS.CRC_ERR`` set by an abort       | the byte at which a TS       | 12 ts_clk periods and 9 core   |
+|                                          | packet is found bad or lost, | cycles                         |
+|                                          | or the pointer target that   |                                |
+|                                          | cuts the open packet         |                                |
++------------------------------------------+------------------------------+--------------------------------+
+
+A register write is applied when the register holds its new value (section
+4), and an emission is armed at the core edge from which its compare can fire
+(section 6.3). ``st_crc_err`` follows ``STATUS.CRC_ERR`` one core cycle later. A TS
+packet is found lost at its fourth byte (``transport_error_indicator`` or the
+continuity counter) or at its pointer field, and bad at the byte where its
+sync or length check fails (section 2.1). An abort takes longer because
+``ts_rx`` first pads the open group with up to 8 words, one per ``ts_clk``
+period.
+
 4 Registers
 ===========
 
@@ -413,7 +449,10 @@ Each T2 frame is sent in the order below.
 A frame is sent with ``len`` BBDATA bytes unless it is cut. With END CRC_FAIL
 every BBDATA byte is as received. With ABORTED, the BBDATA bytes from the
 start of the 8-byte word in which the abort or overrun falls are not defined,
-counting words from the first BBDATA byte.
+counting words from the first BBDATA byte. A frame whose data is all stored
+when it is released carries no IDLE byte, except up to 3 just before its END
+when its last 8-byte word holds 1 to 3 BBDATA bytes (run ``latency-rtl``). A
+frame still arriving can also carry IDLE bytes wherever it waits for its data.
 The next T2 frame start cuts whatever is still being sent. A baseband frame
 whose first BBHDR byte has gone out and whose END has not gets END CUT, also
 when only its END was left, and that END is the last byte before the P1 block;
@@ -523,6 +562,13 @@ of ``clk``, ``tx_p1`` must first be seen high in a core cycle n with
 ``FRAME_LEN`` periods after that of frame k, plus ``FEF_LEN`` when an FEF part
 lies between them, in the same window of its period.
 
+An FEF part that follows T2 frame k begins in period f, ``FRAME_LEN`` periods
+after the period of that frame's P1, and e = f + ``FEF_LEN`` is the first
+period after it. Its FEF byte is first seen in core cycle 13f+4 or 13f+5,
+depending on the ``tx_clk`` phase, and two cycles later behind the END of a
+cut frame. The ``st_fef`` register is high from core cycle 13f+3 to core cycle
+13e+2 (run ``latency-rtl``).
+
 7 Test access
 =============
 
@@ -584,7 +630,10 @@ A test is run with the following steps.
 Done and the fail bits are read while the run bit is still 1. Done falls when
 the run bit is cleared, and the fail bits clear when the next test starts. The
 test is March C- on each macro, 10 operations per word, so the 512-word macros
-set its length. The sequence on the chip is given in the Otsego-T2MI
+set its length. Done rises at most 5,165 core cycles plus 4 ts_clk periods
+(43.6 µs at 27 MHz) after the Update-DR that loads the run bit with 1, and
+MBIST_STATUS captures it from the third rising edge of TCK after that (run
+``latency-rtl``). The sequence on the chip is given in the Otsego-T2MI
 specification, section 3.6. BIST needs ``ts_clk`` running, because it starts
 with the front-end handshake.
 

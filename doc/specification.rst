@@ -1112,11 +1112,13 @@ classed by its frame number e and handled as given below.
 
 The walk never skips an entry, and only an entry for the rest of the running
 superframe or for the next one holds it. When it reaches the head, it waits
-for new entries until the next T2 frame or FEF start. Released and discarded
-entries are popped and their words freed as if read. A discarded or cut frame
-that is still arriving is freed to its end at once, so ``free_ptr``, the first
-word still in use, can run ahead of ``wr_ptr`` by the rest of that frame until
-its last word is written. Admission counts free words from the end of the last
+for new entries until the next T2 frame or FEF start. An entry behind a frame
+being sent is decided in the cycle after ``tx_out`` takes that frame's END
+byte (run ``latency-rtl``). Released and discarded entries are popped and
+their words freed as if read. A discarded or cut frame that is still arriving
+is freed to its end at once, so ``free_ptr``, the first word still in use, can
+run ahead of ``wr_ptr`` by the rest of that frame until its last word is
+written. Admission counts free words from the end of the last
 admitted frame, not from ``wr_ptr``, so it is not disturbed.
 
 A released frame whose data is not yet written follows ``wr_ptr``, and the

@@ -108,6 +108,7 @@ release6       routed        -0.900    -5.492    -0.008    --        0      695,
 release6       ECO           -0.418    -2.470    +0.014    --        0      711,410
 release6       shift hold    +0.079    0.000     +0.047    --        0      712,147
 release6       sign-off      +0.079    --        +0.047    --        0      712,147
+latency-rtl    RTL sim       --        --        --        --        --     --
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -132,9 +133,10 @@ with ``release3-power.rst``, the power table of release 1.2, ``flow14.rst``
 repeat-flow14), ``release4.rst`` (which also covers repeat-release4) with ``release4-power.rst``, the power
 table of release 1.3, and ``release5.rst`` (which also covers release5-pre,
 order-check, repeat-release5 and retry-routing-2) with
-``release5-power.rst``, the power table of release 1.4, and ``release6.rst``
+``release5-power.rst``, the power table of release 1.4, ``release6.rst``
 (which also covers pdn-trial) with ``release6-power.rst``, the power table
-of release 1.5.
+of release 1.5, and ``latency-rtl.rst``, a simulation of the RTL that
+reached no layout stage.
 
 ``pdn-trial`` was ``make gds`` of release 1.4's RTL with the first form of
 the supply pad stubs, and a sign-off of its grid, routing, power, IR, DRC
