@@ -29,6 +29,12 @@ reset-xcheck:
 p1-latency:
 	$(CHECKS_ENV) checks/p1_latency rtl $(CHECKS_WORK)/p1_latency
 
+# Pin-to-effect latencies against the bounds of the interface, in 21 runs
+# of the RTL; left out of the checks list for its run time
+.PHONY: latency-bounds
+latency-bounds:
+	$(CHECKS_ENV) checks/latency_bounds rtl $(CHECKS_WORK)/latency_bounds
+
 power-ratios:
 	$(CHECKS_ENV) checks/power_ratios $(CHECKS_FLOW)/final.v $(CHECKS_FLOW)/final.odb $(CHECKS_FLOW)/synth.v \
 	  $(CHECKS_WORK)/power_ratios $(CHECKS_FLOW)/final.spef
