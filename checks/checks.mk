@@ -29,8 +29,8 @@ reset-xcheck:
 p1-latency:
 	$(CHECKS_ENV) checks/p1_latency rtl $(CHECKS_WORK)/p1_latency
 
-# Pin-to-effect latencies against the bounds of the interface, in 21 runs
-# of the RTL; left out of the checks list for its run time
+# Pin-to-effect latencies of 21 RTL runs against the interface's bounds,
+# left out of the checks list for its run time
 .PHONY: latency-bounds
 latency-bounds:
 	$(CHECKS_ENV) checks/latency_bounds rtl $(CHECKS_WORK)/latency_bounds

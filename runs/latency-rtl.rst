@@ -4,13 +4,25 @@ latency-rtl: pin-to-effect latencies on the RTL
 
 The latencies that the Otsego-T2MI interface and specification state were
 measured in a simulation of ``otsego_chip`` on the RTL of commit ec7d134. The
-harness is a SystemVerilog top of its own, kept outside the repository, that
-drives the TS, 1PPS and TAP pins and reads the RTL's registers by
-hierarchical name at every core edge. It was built as ``checks/probe_build``
+harness, ``checks/latency_harness.sv``, is a SystemVerilog top of its own
+that drives the TS, 1PPS and TAP pins and reads the RTL's registers by
+hierarchical name at every core edge. It is built as ``checks/probe_build``
 builds the testbench: Verilator 5.046 with ``--binary --timing --assert`` and
 ``-DFUNCTIONAL``, the kit's behavioural SRAM models and
 ``checks/sim_models.v``. No layout stage was run, and no RTL assertion
 failed.
+
+``make latency-bounds`` runs ``checks/latency_bounds rtl
+build/checks/latency_bounds``, which builds the harness, runs the 21 runs of
+section 1 at most ``THREADS`` at a time, and prints PASS or FAIL for every
+figure of section 2 and every rule of section 4 against what the documents
+state. It fails on any of them, and on a MISS, an ERROR, an unparsed line, a
+run without DONE, a crash or a time-out of 900 s. It takes 1.5 minutes with
+``THREADS=4`` (40 s of that for the build) and is left out of ``make checks``
+and CI. Run from the repository with the harness of commit aa03e3f, every
+log but the two stop runs that lose their packet matched the first
+measurement's line for line, and those two now report the loss on their STOP
+line instead of a MISS.
 
 ``clk`` ran at 8.413 ns and TCK at 100 ns. ``ts_clk`` ran at 37.037 ns
 (27 MHz) and at 100 ns (10 MHz), which separates the ``ts_clk`` periods of
@@ -63,14 +75,14 @@ Figure                                              Events  Worst measured      
 k-th write of a register-write packet applied       720     3T + (k + 10.998)C                       3T + (11 + k)C
 k-th write of an addressing packet applied          360     3T + (k + 10.996)C                       3T + (11 + k)C
 emission armed, two subtracts                       180     3T + 16.000C                             3T + 16C
-emission armed, one add                             180     3T + 15.000C                             --
+emission armed, one add                             180     3T + 15.000C                             3T + 16C
 ``STATUS.CRC_ERR`` after a failed CRC               360     3T + 11.000C                             3T + 11C
 ``STATUS.CRC_ERR`` after an abort                   720     12T + 8.988C                             12T + 9C
 ``st_crc_err`` after ``STATUS.CRC_ERR``             all     1.000C                                   1C
 END word written, packets of 14 bytes or more       2,880   3rd edge after the last byte             3rd edge
 END word behind a cut, 10, 11, 12 and 13 bytes      864     6th, 5th, 4th and 4th edge               6th edge
-register write, ``ts_clk`` stopped after 2, 3       2       not applied, applied                     --
-10-byte packet behind a cut, stopped after 5, 6     2       not applied, applied                     --
+register write, ``ts_clk`` stopped after 2, 3       2       not applied, applied                     applied after 3
+10-byte packet behind a cut, stopped after 5, 6     2       not applied, applied                     applied after 6
 FEF byte first in the output register               21      cycle 13f+4 or 13f+5                     13f+4 or 13f+5
 FEF byte behind a cut END                           3       13f+6 and 13f+7                          two cycles later
 ``st_fef`` register                                 24      high from 13f+3 to 13e+2                 same
@@ -159,8 +171,8 @@ register-write length                               ``payload_len`` 40N - 1 to 4
 front-end reset and ``STATUS.CRC_ERR``              22 in-band resets behind a filler of 0 to 40 bytes, then
                                                     a frame or an L1 packet: each met the next packet before
                                                     its 9th byte, and ``STATUS.CRC_ERR`` stayed 0; BIST
-                                                    started during frames ended 3 open frames ABORTED, and
-                                                    ``STATUS.CRC_ERR`` stayed 0
+                                                    started during frames ended 6 open frames ABORTED (1, 3
+                                                    and 2 in the three runs), and ``STATUS.CRC_ERR`` stayed 0
 superframe end with no emission pending             a 300-byte frame ran to END GOOD 320 cycles after the
                                                     end, and the 20-byte frame behind it waited and was
                                                     discarded at the next frame start
@@ -178,7 +190,36 @@ seconds load                                        HI then LO loaded 0x12000000
                                                     0x1200000007
 ==================================================  ========================================================
 
-5 Not checked
+5 Bad input
+===========
+
+The check was run once on a copy of ``rtl/`` outside the repository in which
+``cfg_regs`` takes ``crc_err_set`` into ``STATUS`` through one more register,
+with its clock request held for that cycle. It exited 1 with these lines.
+
+.. code-block:: text
+
+   FAIL  STATUS.CRC_ERR after a failed CRC                        360  3T + 12.000C                                3T + 11C
+   FAIL  STATUS.CRC_ERR after an abort                            720  12T + 9.988C                                12T + 9C
+   FAIL latency_bounds: 0 of 21 runs and 2 figures failed (see build/checks/latency_bounds_bad/logs)
+
+The figures that the extra register moves are compared below.
+
+=================================  =============  ==================
+Figure                             RTL            Copy
+=================================  =============  ==================
+``STATUS.CRC_ERR`` after a CRC     3T + 11.000C   3T + 12.000C
+``STATUS.CRC_ERR`` after an abort  12T + 8.988C   12T + 9.988C
+``st_crc_err`` after ``STATUS``    1.000C         1.000C
+=================================  =============  ==================
+
+Every other figure passed on the copy. The rules of section 4 passed too,
+because they read ``STATUS`` 60 cycles or more after the packet. With the
+time-out cut to 5 s in a copy of the script, the eight longest runs each
+failed with "timed out after 5 s" and "no DONE", and a missing RTL file or an
+unset ``PDK_ROOT`` stops the check with "cannot run".
+
+6 Not checked
 =============
 
 The run is of the RTL alone, with zero delays, so the figures count clock
@@ -188,3 +229,10 @@ edge, which the phase sweep covers. The phases were sampled, not stepped
 through, and every worst figure lies within 0.02 core cycles of the count
 above. ``ts_clk`` ran only at 27 MHz and 10 MHz. The P1 window was not
 measured again.
+
+``STATUS.CRC_ERR`` is timed only after a failed CRC and after an abort, so
+the bound that the interface gives for a length error or an addressing
+overrun is not measured. The third TCK edge from which MBIST_STATUS captures
+done is derived in section 3 and not judged. That each in-band reset met the
+next packet before its 9th byte is judged from no frame ending ABORTED and no
+L1 copy discarded.

@@ -19,6 +19,9 @@ scan_shift                  scan stage on a placed copy: pass  one SCD rewired p
                                                                wrong; a chain file with a gap: cannot read, fail
 reset_xcheck                RTL: 22 output bits known          reset of ``tx_p1_out`` removed: tx_p1 unknown
 p1_latency                  RTL: worst 4 cycles                P1 start delayed 3 cycles in the core: worst 7
+latency_bounds              RTL: every figure of               ``crc_err_set`` registered once more in
+                            run ``latency-rtl`` within its     ``cfg_regs``: ``STATUS.CRC_ERR`` at 3T + 12.000C
+                            bound, pass                        and 12T + 9.988C, fail
 clock_tree.tcl              scratch tree: insertion 3.373 ns   root buffers made buf_1: insertion 3.797 ns, fail
 utilization.tcl             placed: 50.5%                      all flops deleted: 44.4%, fail
 tm2_spacing.py              placed DEF: closest 5.00 um        a 10 um line 3 um from the ring: 3.00 um, fail
