@@ -945,8 +945,9 @@ T2 frame k+1 starts ``FRAME_LEN`` periods after frame k, counted in ticks. With
 ``FEF_INTERVAL``-th T2 frame of the superframe, and ``st_fef`` is high during
 it. After ``FRAMES_PER_SF`` frames, and the FEF part that follows the last one
 if it is due, the superframe ends and the scheduler waits for the next
-emission. ``FRAMES_PER_SF`` and ``FEF_INTERVAL`` of 0 act as 1. ``FRAME_LEN``,
-and ``FEF_LEN`` with FEF enabled, must be at least 1.
+emission. A frame still being sent then runs to its END, and the walk waits
+for the next frame start. ``FRAMES_PER_SF`` and ``FEF_INTERVAL`` of 0 act
+as 1. ``FRAME_LEN``, and ``FEF_LEN`` with FEF enabled, must be at least 1.
 
 The next superframe's timestamp normally arrives while one is running. It is
 armed at once and fires at its time, and a superframe still running then is
@@ -1118,11 +1119,13 @@ classed by its frame number e and handled as given below.
 
 The walk never skips an entry, and only an entry for the rest of the running
 superframe or for the next one holds it. When it reaches the head, it waits
-for new entries until the next T2 frame or FEF start. Released and discarded
-entries are popped and their words freed as if read. A discarded or cut frame
-that is still arriving is freed to its end at once, so ``free_ptr``, the first
-word still in use, can run ahead of ``wr_ptr`` by the rest of that frame until
-its last word is written. Admission counts free words from the end of the last
+for new entries until the next T2 frame or FEF start. An entry behind a frame
+being sent is decided in the cycle after ``tx_out`` takes that frame's END
+byte (run ``latency-rtl``). Released and discarded entries are popped and
+their words freed as if read. A discarded or cut frame that is still arriving
+is freed to its end at once, so ``free_ptr``, the first word still in use, can
+run ahead of ``wr_ptr`` by the rest of that frame until its last word is
+written. Admission counts free words from the end of the last
 admitted frame, not from ``wr_ptr``, so it is not disturbed.
 
 A released frame whose data is not yet written follows ``wr_ptr``, and the
@@ -1145,10 +1148,15 @@ released frame that is not out sends no byte: it is counted discarded,
 The L1 data is held in two 256 x 32 macros, the current copy and the next copy,
 chosen by a select flop. The raw L1-current payload is written into the next
 copy from word 0 and the raw L1-future payload from word 192, four bytes to a
-word with the first in bits 31:24. L1 packets are written as they arrive. A
-packet is committed at its END with CRC_OK, and otherwise its part of the next
-copy is marked invalid. Writing an L1-current packet clears the copy's
-committed mark at its first word.
+word with the first in bits 31:24. L1 packets are written as they arrive, the
+first word when the third payload byte (the 9th byte of the T2-MI packet,
+header included) has arrived. A packet is committed at its END with CRC_OK. An
+L1 packet aborted before its 9th byte leaves the next copy as it was. Once its
+first word is written, a failed CRC or an abort marks its part of the next copy
+invalid, and a packet of 2 payload bytes or less, which writes nothing before
+its END, leaves the copy as it was. An L1 packet outside its accepted length is
+not written and leaves the next copy as it was. Writing an L1-current packet
+clears the copy's committed mark at its first word.
 
 At the first frame start of a superframe, before that frame's L1 is read, the
 copies swap if the next copy holds a committed L1-current packet. The new next

@@ -113,6 +113,7 @@ release7       ECO           -0.424    -2.537    +0.021    --        0      711,
 release7       shift hold    +0.056    0.000     +0.050    --        0      711,769
 release7       sign-off      +0.056    --        +0.050    --        0      711,769
 repeat-rel7    shift hold    +0.056    --        +0.050    --        0      711,769
+latency-rtl    RTL sim       --        --        --        --        --     --
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -137,11 +138,12 @@ with ``release3-power.rst``, the power table of release 1.2, ``flow14.rst``
 repeat-flow14), ``release4.rst`` (which also covers repeat-release4) with ``release4-power.rst``, the power
 table of release 1.3, and ``release5.rst`` (which also covers release5-pre,
 order-check, repeat-release5 and retry-routing-2) with
-``release5-power.rst``, the power table of release 1.4, and ``release6.rst``
+``release5-power.rst``, the power table of release 1.4, ``release6.rst``
 (which also covers pdn-trial) with ``release6-power.rst``, the power table
-of release 1.5, and ``release7.rst`` (which also covers window-trial,
+of release 1.5, ``release7.rst`` (which also covers window-trial,
 release7-bench and repeat-rel7) with ``release7-power.rst``, the power
-table of release 1.6.
+table of release 1.6, and ``latency-rtl.rst``, a simulation of the RTL that
+reached no layout stage.
 
 ``pdn-trial`` was ``make gds`` of release 1.4's RTL with the first form of
 the supply pad stubs, and a sign-off of its grid, routing, power, IR, DRC
