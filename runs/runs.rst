@@ -136,7 +136,7 @@ eco-release2 and eco-flow12, and views-release2), ``release3.rst``
 with ``release3-power.rst``, the power table of release 1.2, ``flow14.rst``
 (which also covers eco-split, eco-window, free-gates, free-cluster and
 repeat-flow14), ``release4.rst`` (which also covers repeat-release4) with ``release4-power.rst``, the power
-table of release 1.3, and ``release5.rst`` (which also covers release5-pre,
+table of release 1.3, ``release5.rst`` (which also covers release5-pre,
 order-check, repeat-release5 and retry-routing-2) with
 ``release5-power.rst``, the power table of release 1.4, ``release6.rst``
 (which also covers pdn-trial) with ``release6-power.rst``, the power table

@@ -142,6 +142,12 @@ It runs the reference model's self-test, the testbench with mutants through
 `signoff`, the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan check.
 
+`make latency-bounds` simulates the RTL in the runs that measure the
+latencies stated in the Otsego-T2MI interface, sections 3.8, 6.3 and 7.2
+(run `latency-rtl`,
+`runs/latency-rtl.rst`), and fails where one is over its bound. It takes
+about 1.5 minutes on 4 threads and runs in neither CI nor `make signoff`.
+
 ## Sign-off
 
 `make signoff` rebuilds the layout from synthesis through scan, the clock
