@@ -134,7 +134,10 @@ wire length                2.694 m (``release6`` 2.695 m)
 The bench, mutant, coverage and gatesim figures above are those of the
 testbench at 27765e9. Two episodes were added to the directed run after it
 (section 4), and ``signoff run --only lock,design,bench,mutants,coverage,gatesim``
-ran again on that testbench (run ``release7-bench``): BENCH_FIGURES
+ran again on that testbench (run ``release7-bench``): bench 17 of 17,
+gatesim 24 of 24, mutants 96.7% (all) and 95.0% (control) with the same two
+survivors, coverage 97.2% of lines and 95.6% of branches, and 19.7 s of
+simulation for the twelve bench runs.
 
 4 Testbench
 ===========
