@@ -15,10 +15,10 @@ macros in a ring of 64 pads on a 2,680 µm square die. Configuration arrives
 in band, and the registers cannot be read from the board. The board sees the
 chip's state only through six status pins and the TAP.
 
-The design is not signed off. Measured figures come from run ``release6``,
-the run of release 1.5 (a clean clone with an empty build folder, built and
-signed off at commit e7a1232, as the README states), unless another run is
-named. These notes were written from the Otsego-T2MI
+The design is not signed off. Measured figures come from run ``release7``,
+the run of release 1.6 (built and judged by sign-off at commit 27765e9,
+whose clean clone builds the same layout byte for byte, as the README
+states), unless another run is named. These notes were written from the Otsego-T2MI
 specification and interface, the constraints, the sign-off open items and
 the run records, and nothing was run for them.
 
@@ -64,17 +64,16 @@ below.
 =======================================  ========  ===========  ==========
 Figure                                   Limit     Measured     Run
 =======================================  ========  ===========  ==========
-Insertion delay, latest                  3.5 ns    3.580 ns     release6
-Insertion delay, earliest                none      2.890 ns     release6
-Skew                                     0.6 ns    0.690 ns     release6
-``tx_clk`` divider clock, falling edge   none      3.025 ns     release6
+Insertion delay, latest                  3.5 ns    3.406 ns     release7
+Insertion delay, earliest                none      2.885 ns     release7
+Skew                                     0.6 ns    0.521 ns     release7
+``tx_clk`` divider clock, falling edge   none      3.039 ns     release7
 =======================================  ========  ===========  ==========
 
-The latest sink is the capture register
-``u_core.u_fb_ctrl.g_bank[0].u_ram.rd_data[24]`` and the earliest
-``u_core.u_fb_ctrl.bank_addr[5][6]``. Both figures miss their limits and are
-open items (release 1.4, run ``release5``: 3.194 and 0.550 ns). The skew
-bears on hold inside the core, which sign-off met at every corner.
+The latest sink is the read enable register
+``u_core.u_fb_ctrl.g_bank[6].u_ram.ren`` and the earliest
+``u_core.u_fb_ctrl.bank_addr[5][6]``. The skew bears on hold inside the
+core, which sign-off met at every corner.
 
 2.2 Forwarded clock and modulator timing
 ----------------------------------------
@@ -102,7 +101,7 @@ Load on each output, at most                10 pF
 
 Before pad mismatch and on-chip variation, this leaves 5.12 ns of setup
 margin and 3.21 ns of hold margin (Otsego-T2MI specification, section 4.2).
-The sign-off of run ``release6`` lists no miss on these outputs in any mode.
+The sign-off of run ``release7`` lists no miss on these outputs in any mode.
 Scan chain 1 starts on the falling-edge divider, so ``scan_out1`` changes on
 the rising edge, as ``scan_out0`` does.
 ``tx_clk`` is low during ``rst_n`` and first rises in core cycle 1 after
@@ -174,8 +173,8 @@ synchronizer and must not take two pins as one word (Otsego-T2MI interface,
 section 5.4). The constraints bound each path to 8.4 ns from the clock pin
 of its register into 10 pF, with clock latency left out. Measured from the
 ``clk`` pad, a change therefore reaches the pin within 8.4 ns plus the
-register's insertion delay (at most 3.580 ns, the latest sink of the tree,
-in run ``release6``). Run ``release6`` met the 8.4 ns bound, and the
+register's insertion delay (at most 3.406 ns, the latest sink of the tree,
+in run ``release7``). Run ``release7`` met the 8.4 ns bound, and the
 project's check found every status pin driven straight from a flip-flop.
 
 ``st_crc_err``, ``st_overflow`` and ``st_late`` are the sticky bits of
@@ -303,7 +302,7 @@ the stored frames, the index, the pending emission and both L1 copies. A
 leaves the run bit set.
 
 BIST passed on all 12 macros in the gate-level simulation of the final
-netlist of run ``release6``, within its sign-off (24 of 24 items).
+netlist of run ``release7``, within its sign-off (24 of 24 items).
 
 5.3 Scan
 --------
@@ -338,9 +337,9 @@ the next rising edge, both at the pins. The chain order, with each flop's
 clock edge, is written by the scan stage with the netlist.
 
 The shift simulation of the final netlist passed 2,796 bits through each
-chain (run ``release6``), and its sign-off met setup and hold in shift mode
-at every corner, and the ``scan_clk`` port skew (0.542 ns, limit 1.2 ns).
-The ``tx_clk`` output has the least shift-mode margin, +0.079 ns.
+chain (run ``release7``), and its sign-off met setup and hold in shift mode
+at every corner, and the ``scan_clk`` port skew (0.532 ns, limit 1.2 ns).
+The ``tx_clk`` output has the least shift-mode margin, +0.056 ns.
 
 6 Supplies and power
 ====================
@@ -360,7 +359,7 @@ at full load. The chip is one level, so the whole limit belongs to it. The
 drop is measured on the die from the core supply pads, and package and
 board drops are not in it.
 
-The static IR drop of run ``release6`` is given below as a share of 1.08 V.
+The static IR drop of run ``release7`` is given below as a share of 1.08 V.
 Both analyses feed each rail at the pad ends of its four stubs. The
 sign-off reads it at its own full-load workload. The project's check reads
 it at 1.25 times full load, which is 3.71 mW of standard cells and macros.
@@ -368,8 +367,8 @@ it at 1.25 times full load, which is 3.71 mW of standard cells and macros.
 ============================  ==================  ==================  ======  ==========
 Workload                      VDD                 VSS                 Limit   Run
 ============================  ==================  ==================  ======  ==========
-full load, sign-off           0.481 mV (0.040%)   0.529 mV (0.044%)   1.6%    release6
-1.25 times full load          3.26 mV (0.30%)     3.76 mV (0.35%)     2%      release6
+full load, sign-off           0.482 mV (0.040%)   0.530 mV (0.044%)   1.6%    release7
+1.25 times full load          3.26 mV (0.30%)     3.73 mV (0.35%)     2%      release7
 ============================  ==================  ==================  ======  ==========
 
 The worst drop at 1.25 times full load lies near (1636, 1913) µm on VSS. The maps
@@ -387,14 +386,14 @@ corner.
 ==============  ==========  ============  ==========  ============  ======  ==========
 Workload        Slow        Of full load  Typical     Of full load  Limit   Run
 ==============  ==========  ============  ==========  ============  ======  ==========
-full load       2,933 µW    100%          3,563 µW    100%          none    release6
-partial load    1,890 µW    64.4%         2,278 µW    63.9%         40%     release6
-idle            1,396 µW    47.6%         1,670 µW    46.9%         15%     release6
+full load       2,929 µW    100%          3,558 µW    100%          none    release7
+partial load    1,891 µW    64.5%         2,279 µW    64.0%         40%     release7
+idle            1,399 µW    47.7%         1,673 µW    47.0%         15%     release7
 ==============  ==========  ============  ==========  ============  ======  ==========
 
-Both ratios miss their limits. Of the 1,396 µW in idle, the always-open
-branch behind ``u_cg_free`` draws 677 µW, the ungated ``core_clk`` network
-131 µW and the delay cells of the balance 121 µW. The part that the clock
+Both ratios miss their limits. Of the 1,399 µW in idle, the always-open
+branch behind ``u_cg_free`` draws 676 µW, the ungated ``core_clk`` network
+131 µW and the delay cells of the balance 124 µW. The part that the clock
 plan runs in every idle cycle whatever the layout (the ``core_clk`` root
 and trunk, the level 1 gates and their enable flip-flops, the ``ts_clk``
 and ``jtag_tck`` roots, the phase counter, the ``tx_clk`` divider and all
@@ -403,7 +402,7 @@ testbench's workloads and on the flow's extraction, read at the slow
 corner with its capacitance scaled by 1.12 as sign-off reads it (up to
 release 1.1 it was read unscaled there). No SRAM enable was high in
 109,671 idle cycles, and 99.5% of the flops (5,525 of 5,552) stand behind
-clock gates (run ``release6``).
+clock gates (run ``release7``).
 
 The power of the whole chip at the slow corner is split below. The macro
 figures rest on the kit's SRAM model and Liberty and are estimates.
@@ -411,15 +410,15 @@ figures rest on the kit's SRAM model and Liberty and are estimates.
 =====================  ===========  ===========  ===========  ==========
 Part                   Full         Partial      Idle         Run
 =====================  ===========  ===========  ===========  ==========
-standard cells         2,933 µW     1,890 µW     1,396 µW     release6
-macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release6
-pads                   8,518 µW     7,857 µW     7,572 µW     release6
-whole chip             11,490 µW    9,775 µW     8,994 µW     release6
+standard cells         2,929 µW     1,891 µW     1,399 µW     release7
+macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release7
+pads                   8,518 µW     7,857 µW     7,572 µW     release7
+whole chip             11,487 µW    9,776 µW     8,996 µW     release7
 =====================  ===========  ===========  ===========  ==========
 
-At the typical corner the whole chip drew 14,193 µW at full load and
-11,102 µW in idle (run ``release6``). The sign-off of run ``release6`` gives
-one power figure, 14.13 mW, read at the typical corner on its own workload.
+At the typical corner the whole chip drew 14,188 µW at full load and
+11,105 µW in idle (run ``release7``). The sign-off of run ``release7`` gives
+one power figure, 14.12 mW, read at the typical corner on its own workload.
 The pads' share fell from run ``release1`` (16,074 µW at full load, slow)
 with the routed layout; the cause was not looked into.
 
@@ -431,29 +430,27 @@ an abstract LEF, the extracted SPEF and the SDC beside it, and ``make
 views`` writes Liberty timing models at the slow, typical and fast corners.
 The slow and fast models are written from the extraction with its
 capacitance scaled as sign-off scales it. Views made from the layout of run
-``release6`` come from a layout that is not signed off.
+``release7`` come from a layout that is not signed off.
 
 8 Open items
 ============
 
-The sign-off of run ``release6`` did not pass: it ended open on one row.
+The sign-off of run ``release7`` did not pass: it ended open on one row.
 Every miss is listed below with its figure, and each has its row among the
 open items.
 
 +----------------------------+--------------------------------------------------+----------------------------------+
-| Item                       | Figure (run ``release6``)                        | Limit or state                   |
+| Item                       | Figure (run ``release7``)                        | Limit or state                   |
 +============================+==================================================+==================================+
 | ``otsego_chip:routing:``   | the 44 port pins on the bond pads' TopMetal2 are | a fault of the check on signoff  |
 | ``top_layer``              | counted as nets above Metal5. No signal wire     | 1.6d, tried again with the same  |
 |                            | lies above Metal5 (runs ``flow5``, ``release1``, | result                           |
 |                            | ``release2``, ``flow12``, ``release3``,          |                                  |
-|                            | ``release4``, ``release5`` and ``release6``)     |                                  |
+|                            | ``release4``, ``release5``, ``release6`` and     |                                  |
+|                            | ``release7``)                                    |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
-| ``power_ratios``           | idle 47.6%, partial 64.4% of full-load           | 15% and 40%                      |
+| ``power_ratios``           | idle 47.7%, partial 64.5% of full-load           | 15% and 40%                      |
 |                            | standard-cell power at the slow corner           |                                  |
-+----------------------------+--------------------------------------------------+----------------------------------+
-| ``clock_tree``             | insertion 3.580 ns and skew 0.690 ns over 5,082  | 3.5 ns and 0.6 ns                |
-|                            | sinks, from the pad                              |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
 
 For the board, no functional timing miss is listed: sign-off met setup and
