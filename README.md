@@ -64,8 +64,9 @@ joined to the core ring by its own stub (Otsego-T2MI specification, section
 6.3), and both IR analyses feed each rail at those stubs' pad ends.
 
 The design is not signed off. The sign-off of `release7` ended in
-SIGNOFF OPEN with 28 checks passing and one open on its row of
-`signoff/pending`, and one of the project's checks fails:
+SIGNOFF OPEN with 28 checks passing and routing open on its row of
+`signoff/pending`, and the project's power-ratio check fails, also listed
+there:
 
 - sign-off routing, a `tool:` row: `signoff` counts the 44 port pins, which
   lie on the bond pads' TopMetal2, as nets above the Metal5 routing limit.
@@ -80,7 +81,7 @@ SIGNOFF OPEN with 28 checks passing and one open on its row of
   ts_clk and jtag_tck roots, the gates' enable flip-flops, the phase
   counter and the tx_clk divider run in every idle cycle whatever the
   layout, and with all leakage they drew 344 µW, 11.7% of full load
-  (`make power-floor`, `checks/power_floor.py`). That leaves 96 µW under the
+  (`make power-floor`, `checks/power_floor.py`). That leaves 95 µW under the
   idle limit for the always-open branch, the registers it clocks and all
   data activity, which drew 1.05 mW; and at that floor, the work that
   partial load adds gives 44.6%, over the partial limit
