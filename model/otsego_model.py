@@ -177,11 +177,11 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def frame_relation(current, entry):
+def frame_relation(current, entry, count):
     if entry == current:
         return 'equal'
     superframe = current >> 8
-    if entry >> 8 == superframe and entry & 0xFF > current & 0xFF:
+    if entry >> 8 == superframe and current & 0xFF < entry & 0xFF < count:
         return 'after'
     if entry >> 8 == (superframe + 1) & 0xF:
         return 'after'
@@ -846,7 +846,7 @@ class Model:
             for index in range(count):
                 planned.append({'kind': 'T2', 'start': period, 'end': period + frame_len,
                                 'number': ((superframe << 8) | index) & 0xFFF,
-                                'index': index, 'first': index == 0})
+                                'index': index, 'count': count, 'first': index == 0})
                 period += frame_len
                 if fef and (index + 1) % interval == 0:
                     planned.append({'kind': 'FEF', 'start': period, 'end': period + fef_len})
@@ -1162,7 +1162,7 @@ class Model:
                 arrive_early, arrive_late = frame.start
                 if arrive_early - MARGIN > boundary:
                     break
-                relation = frame_relation(item['number'], frame.number)
+                relation = frame_relation(item['number'], frame.number, item['count'])
                 if relation == 'after':
                     break
                 free_start = max(walk_early, arrive_early)

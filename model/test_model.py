@@ -221,14 +221,24 @@ class KnownAnswers(unittest.TestCase):
 
     def test_frame_relation_is_bounded_to_the_next_superframe(self):
         relation = model.frame_relation
-        self.assertEqual(relation(0x300, 0x300), 'equal')
-        for entry in (0x301, 0x3FF, 0x400, 0x4FF):
-            self.assertEqual(relation(0x300, entry), 'after')
+        self.assertEqual(relation(0x300, 0x300, 2), 'equal')
+        for entry in (0x301, 0x400, 0x4FF):
+            self.assertEqual(relation(0x300, entry, 2), 'after')
         for entry in (0x2FF, 0x200, 0x500, 0xB00, 0x000):
-            self.assertEqual(relation(0x300, entry), 'before')
-        self.assertEqual(relation(0xF05, 0x003), 'after')
-        self.assertEqual(relation(0xF05, 0xF04), 'before')
-        self.assertEqual(relation(0x0FF, 0xFFF), 'before')
+            self.assertEqual(relation(0x300, entry, 2), 'before')
+        self.assertEqual(relation(0xF05, 0x003, 8), 'after')
+        self.assertEqual(relation(0xF05, 0xF04, 8), 'before')
+        self.assertEqual(relation(0x0FF, 0xFFF, 255), 'before')
+
+    def test_frame_relation_is_bounded_to_frames_per_sf(self):
+        relation = model.frame_relation
+        self.assertEqual(relation(0x300, 0x301, 2), 'after')
+        for entry in (0x302, 0x315, 0x3FF):
+            self.assertEqual(relation(0x300, entry, 2), 'before')
+        self.assertEqual(relation(0x300, 0x301, 1), 'before')
+        self.assertEqual(relation(0x3FD, 0x3FE, 255), 'after')
+        self.assertEqual(relation(0x3FD, 0x3FF, 255), 'before')
+        self.assertEqual(relation(0x300, 0x425, 2), 'after')
 
     def test_stray_entry_does_not_hold_the_walk(self):
         stream = prologue([(model.FRAME_LEN, 60), (model.FRAMES_PER_SF, 2)])
@@ -246,6 +256,33 @@ class KnownAnswers(unittest.TestCase):
         self.assertEqual(result.p1, [2000, 2060, 2200, 2260, 2400, 2460])
         self.assertEqual(result.frames[0].fate, ('discarded', 'late'))
         for frame in result.frames[1:]:
+            start = periods[(frame.number >> 8) - 3] + 60 * (frame.number & 0xFF)
+            self.assertEqual(frame.fate, ('released', frame.number, start))
+        self.assertEqual([status for _, _, status in frames_out(result.exp)], [model.GOOD] * 12)
+
+    def test_frame_idx_beyond_frames_per_sf_does_not_hold_the_walk(self):
+        stream = prologue([(model.FRAME_LEN, 60), (model.FRAMES_PER_SF, 2)])
+        periods = [2000, 2200, 2400]
+        frames = [(0, 1, 14), (0, 2, 53), (1, 1, 31), (1, 2, 63)]
+        plan = {3: frames[:2] + [(21, 0, 20)] + frames[2:], 4: frames + [(37, 0, 20)], 5: frames}
+        serial = 0
+        for superframe, period in zip((3, 4, 5), periods):
+            stream.idle_until(13 * (period - 200) + 400)
+            packets = [stamp(superframe, period)]
+            for frame_idx, plp_id, length in plan[superframe]:
+                number = superframe + (frame_idx == 37)
+                packets.append(t2mi.baseband_packet(serial, length, frame_idx, plp_id, number))
+                serial += 1
+            stream.put(packets)
+        result = model.run(stream.playout.lines, TS_START, [], 13 * 2600)
+        self.assertEqual(result.p1, [2000, 2060, 2200, 2260, 2400, 2460])
+        strays = [frame for frame in result.frames if frame.number & 0xFF >= 2]
+        self.assertEqual(sorted(frame.number for frame in strays), [0x315, 0x525])
+        for frame in strays:
+            self.assertEqual(frame.fate, ('discarded', 'late'))
+        released = [frame for frame in result.frames if frame.number & 0xFF < 2]
+        self.assertEqual(len(released), 12)
+        for frame in released:
             start = periods[(frame.number >> 8) - 3] + 60 * (frame.number & 0xFF)
             self.assertEqual(frame.fate, ('released', frame.number, start))
         self.assertEqual([status for _, _, status in frames_out(result.exp)], [model.GOOD] * 12)

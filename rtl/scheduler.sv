@@ -411,12 +411,13 @@ module scheduler #(
   assign enable_wide     = 16'(ctx_enable);
   assign plp_wide        = (16 * 8)'(ctx_plp_id);
   assign context_enabled = enable_wide[entry_context];
-  // An entry is after F when it lies later in the running superframe or
-  // anywhere in the next one; every other entry but F itself is before F,
-  // so no entry that the walk cannot release holds it.
+  // An entry is after F when a later T2 frame of the running superframe
+  // or any of the next one can release it; every other entry but F itself
+  // is before F, so no entry that the walk cannot release holds it.
   assign entry_equal     = entry_number == walk_frame;
   assign entry_after     = ((entry_number[11:8] == walk_frame[11:8]) &
-                            (entry_number[7:0] > walk_frame[7:0])) |
+                            (entry_number[7:0] > walk_frame[7:0]) &
+                            (entry_number[7:0] < frames_total)) |
                            (entry_number[11:8] == walk_frame[11:8] + 4'd1);
   assign entry_before    = !entry_equal & !entry_after;
   assign decide          = walk_active & !walk_stopped & entry_valid & !send_active &
