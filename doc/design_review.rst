@@ -134,13 +134,17 @@ review plays one stream that holds R1 to R5 together, and passes.
 | late-frame   | current frame. An entry whose T2 frame had   |          | with STATUS.LATE, every entry that is        | frames, config run         |         |
 | discard      | passed, or whose context had been disabled,  |          | neither the current frame nor after it, and  | disabling a context with   |         |
 |              | stayed at the index tail. The walk stopped   |          | every entry for it whose context is          | frames queued, directed    |         |
-|              | there for good, nothing behind it was        |          | disabled. After it means the rest of the     | run with a stray entry of  |         |
-|              | released, and the buffer filled within 6.55  |          | running superframe or the next superframe,   | another numbering          |         |
-|              | ms, after which all frames were dropped with |          | so no entry of another numbering holds the   |                            |         |
-|              | OVERFLOW. Classing half of the 12-bit frame  |          | walk. Both are counted per context and their |                            |         |
-|              | numbers as after the current one still let   |          | words freed as if read.                      |                            |         |
-|              | such an entry hold the walk for up to 8      |          |                                              |                            |         |
-|              | superframes.                                 |          |                                              |                            |         |
+|              | there for good, nothing behind it was        |          | disabled. After it means a later frame_idx   | run with a stray entry of  |         |
+|              | released, and the buffer filled within 6.55  |          | of the running superframe below              | another numbering and      |         |
+|              | ms, after which all frames were dropped with |          | FRAMES_PER_SF, or the next superframe, so    | entries with frame_idx at  |         |
+|              | OVERFLOW. Classing half of the 12-bit frame  |          | only an entry that the walk can still        | or above FRAMES_PER_SF     |         |
+|              | numbers as after the current one still let   |          | release holds it, and one of the next        |                            |         |
+|              | such an entry hold the walk for up to 8      |          | superframe at most until that superframe     |                            |         |
+|              | superframes, and classing every higher       |          | starts. Both are counted per context and     |                            |         |
+|              | frame_idx of the running superframe as after |          | their words freed as if read.                |                            |         |
+|              | it let an entry with a frame_idx at or above |          |                                              |                            |         |
+|              | FRAMES_PER_SF hold the walk for the rest of  |          |                                              |                            |         |
+|              | that superframe.                             |          |                                              |                            |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 
 D1's rewind of the write pointer on a CRC failure is replaced by R2. The

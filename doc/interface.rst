@@ -879,12 +879,16 @@ Timestamps, frame starts and frames that meet are listed below.
 | Frame stored behind an entry for a   | It waits, since the walk never skips an entry, and is        |
 | later T2 frame                       | discarded as late at the next frame start. An entry holds    |
 |                                      | the walk only when it is after the running T2 frame: in its  |
-|                                      | superframe with a higher ``frame_idx``, or in the next       |
+|                                      | superframe with a higher ``frame_idx`` below                 |
+|                                      | ``FRAMES_PER_SF`` (0 counting as 1), or in the next          |
 |                                      | superframe (``superframe_idx`` plus 1, modulo 16) with any   |
-|                                      | ``frame_idx``.                                               |
+|                                      | ``frame_idx``. An entry of the next superframe holds it at   |
+|                                      | most until that superframe starts.                           |
 +--------------------------------------+--------------------------------------------------------------+
 | Frame whose T2 frame is neither the  | It is discarded with ``STATUS.LATE`` when the walk reaches   |
 | running one nor after it             | it, and does not hold the walk, whatever its frame number.   |
+|                                      | This includes a frame of the running superframe whose        |
+|                                      | ``frame_idx`` is at or above ``FRAMES_PER_SF``.              |
 +--------------------------------------+--------------------------------------------------------------+
 | 1PPS edge, second wrap and an armed  | ``seconds`` takes the loaded value, since the incremented    |
 | load at the same tick while locked   | ``subsec`` is below ``SUBSEC_WRAP``/2.                       |

@@ -1108,17 +1108,20 @@ classed by its frame number e and handled as given below.
 | equal to F                         | disabled     | discarded              | discarded count only       |
 +------------------------------------+--------------+------------------------+----------------------------+
 | after F: in F's superframe with a  | any          | walk stops until the   | none                       |
-| higher ``frame_idx``, or in the    |              | next frame start       |                            |
-| next superframe, whose             |              |                        |                            |
-| ``superframe_idx`` is F's plus 1   |              |                        |                            |
-| modulo 16, with any ``frame_idx``  |              |                        |                            |
+| higher ``frame_idx`` that is below |              | next frame start       |                            |
+| ``FRAMES_PER_SF`` (0 counting as   |              |                        |                            |
+| 1), or in the next superframe,     |              |                        |                            |
+| whose ``superframe_idx`` is F's    |              |                        |                            |
+| plus 1 modulo 16, with any         |              |                        |                            |
+| ``frame_idx``                      |              |                        |                            |
 +------------------------------------+--------------+------------------------+----------------------------+
 | before F: every other entry        | any          | discarded              | ``STATUS.LATE``, discarded |
 |                                    |              |                        | count                      |
 +------------------------------------+--------------+------------------------+----------------------------+
 
-The walk never skips an entry, and only an entry for the rest of the running
-superframe or for the next one holds it. When it reaches the head, it waits
+The walk never skips an entry, and only an entry that a later T2 frame of the
+running superframe can release, or an entry of the next superframe, holds it.
+An entry of the next superframe holds it at most until that superframe starts. When it reaches the head, it waits
 for new entries until the next T2 frame or FEF start. An entry behind a frame
 being sent is decided in the cycle after ``tx_out`` takes that frame's END
 byte (run ``latency-rtl``). Released and discarded entries are popped and
