@@ -264,12 +264,12 @@ their status after runs ``flow4``, ``flow5``, ``release1`` and ``release2``.
 | E3 ungated   | Free-running sinks on a small branch at the  | serious  | They stand behind ``u_cg_free`` at the gate  | the project's clock check  | pass    |
 | branch       | cluster arrive 2 ns before the gated         |          | cluster and are balanced with the gated      | over every core_clk sink   |         |
 | outside the  | branches.                                    |          | branches.                                    | on the routed layout: in   |         |
-| skew limit   |                                              |          |                                              | release7 insertion 3.406   |         |
-|              |                                              |          |                                              | ns and skew 0.521 ns over  |         |
-|              |                                              |          |                                              | 5,082 sinks (release6:     |         |
-|              |                                              |          |                                              | 3.580 and 0.690 ns, a      |         |
-|              |                                              |          |                                              | miss, release5: 3.194 and  |         |
-|              |                                              |          |                                              | 0.550 ns)                  |         |
+| skew limit   |                                              |          |                                              | release8 insertion 3.368   |         |
+|              |                                              |          |                                              | ns and skew 0.567 ns over  |         |
+|              |                                              |          |                                              | 5,082 sinks (release7:     |         |
+|              |                                              |          |                                              | 3.406 and 0.521 ns,        |         |
+|              |                                              |          |                                              | release6: 3.580 and 0.690  |         |
+|              |                                              |          |                                              | ns, a miss)                |         |
 +--------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+---------+
 | E4 idle flop | The planned idle list held 52 flip-flops     | serious  | The idle budget is drawn from the netlist.   | the power check's idle     | pass    |
 | count        | where the netlist clocks 76 in every cycle.  |          | Slow synchronizers run on gates opened once  | table, and idle_sinks.py,  |         |

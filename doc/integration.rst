@@ -15,10 +15,10 @@ macros in a ring of 64 pads on a 2,680 µm square die. Configuration arrives
 in band, and the registers cannot be read from the board. The board sees the
 chip's state only through six status pins and the TAP.
 
-The design is not signed off. Measured figures come from run ``release7``,
-the run of release 1.6 (built and judged by sign-off at commit 27765e9,
-whose clean clone builds the same layout byte for byte, as the README
-states), unless another run is named. These notes were written from the Otsego-T2MI
+The design is not signed off. Measured figures come from run ``release8``,
+the run of release 1.7 (built from a clean clone of commit bb77a2a and
+judged by sign-off at commit 48b14cb, as the README states), unless another
+run is named. These notes were written from the Otsego-T2MI
 specification and interface, the constraints, the sign-off open items and
 the run records, and nothing was run for them.
 
@@ -64,15 +64,15 @@ below.
 =======================================  ========  ===========  ==========
 Figure                                   Limit     Measured     Run
 =======================================  ========  ===========  ==========
-Insertion delay, latest                  3.5 ns    3.406 ns     release7
-Insertion delay, earliest                none      2.885 ns     release7
-Skew                                     0.6 ns    0.521 ns     release7
-``tx_clk`` divider clock, falling edge   none      3.039 ns     release7
+Insertion delay, latest                  3.5 ns    3.368 ns     release8
+Insertion delay, earliest                none      2.800 ns     release8
+Skew                                     0.6 ns    0.567 ns     release8
+``tx_clk`` divider clock, falling edge   none      2.960 ns     release8
 =======================================  ========  ===========  ==========
 
 The latest sink is the read enable register
-``u_core.u_fb_ctrl.g_bank[6].u_ram.ren`` and the earliest
-``u_core.u_fb_ctrl.bank_addr[5][6]``. The skew bears on hold inside the
+``u_core.u_fb_ctrl.g_bank[5].u_ram.ren`` and the earliest the clock pin of
+the bank 7 macro, ``u_core.u_fb_ctrl.g_bank[7].u_ram.u_macro``. The skew bears on hold inside the
 core, which sign-off met at every corner.
 
 2.2 Forwarded clock and modulator timing
@@ -101,7 +101,7 @@ Load on each output, at most                10 pF
 
 Before pad mismatch and on-chip variation, this leaves 5.12 ns of setup
 margin and 3.21 ns of hold margin (Otsego-T2MI specification, section 4.2).
-The sign-off of run ``release7`` lists no miss on these outputs in any mode.
+The sign-off of run ``release8`` lists no miss on these outputs in any mode.
 Scan chain 1 starts on the falling-edge divider, so ``scan_out1`` changes on
 the rising edge, as ``scan_out0`` does.
 ``tx_clk`` is low during ``rst_n`` and first rises in core cycle 1 after
@@ -173,8 +173,8 @@ synchronizer and must not take two pins as one word (Otsego-T2MI interface,
 section 5.4). The constraints bound each path to 8.4 ns from the clock pin
 of its register into 10 pF, with clock latency left out. Measured from the
 ``clk`` pad, a change therefore reaches the pin within 8.4 ns plus the
-register's insertion delay (at most 3.406 ns, the latest sink of the tree,
-in run ``release7``). Run ``release7`` met the 8.4 ns bound, and the
+register's insertion delay (at most 3.368 ns, the latest sink of the tree,
+in run ``release8``). Run ``release8`` met the 8.4 ns bound, and the
 project's check found every status pin driven straight from a flip-flop.
 
 ``st_crc_err``, ``st_overflow`` and ``st_late`` are the sticky bits of
@@ -302,7 +302,7 @@ the stored frames, the index, the pending emission and both L1 copies. A
 leaves the run bit set.
 
 BIST passed on all 12 macros in the gate-level simulation of the final
-netlist of run ``release7``, within its sign-off (24 of 24 items).
+netlist of run ``release8``, within its sign-off (24 of 24 items).
 
 5.3 Scan
 --------
@@ -337,9 +337,9 @@ the next rising edge, both at the pins. The chain order, with each flop's
 clock edge, is written by the scan stage with the netlist.
 
 The shift simulation of the final netlist passed 2,796 bits through each
-chain (run ``release7``), and its sign-off met setup and hold in shift mode
-at every corner, and the ``scan_clk`` port skew (0.532 ns, limit 1.2 ns).
-The ``tx_clk`` output has the least shift-mode margin, +0.056 ns.
+chain (run ``release8``), and its sign-off met setup and hold in shift mode
+at every corner, and the ``scan_clk`` port skew (0.475 ns, limit 1.2 ns).
+The ``tx_clk`` output has the least shift-mode setup margin, +0.293 ns.
 
 6 Supplies and power
 ====================
