@@ -359,19 +359,19 @@ at full load. The chip is one level, so the whole limit belongs to it. The
 drop is measured on the die from the core supply pads, and package and
 board drops are not in it.
 
-The static IR drop of run ``release7`` is given below as a share of 1.08 V.
+The static IR drop of run ``release8`` is given below as a share of 1.08 V.
 Both analyses feed each rail at the pad ends of its four stubs. The
 sign-off reads it at its own full-load workload. The project's check reads
-it at 1.25 times full load, which is 3.71 mW of standard cells and macros.
+it at 1.25 times full load, which is 3.60 mW of standard cells and macros.
 
 ============================  ==================  ==================  ======  ==========
 Workload                      VDD                 VSS                 Limit   Run
 ============================  ==================  ==================  ======  ==========
-full load, sign-off           0.482 mV (0.040%)   0.530 mV (0.044%)   1.6%    release7
-1.25 times full load          3.26 mV (0.30%)     3.73 mV (0.35%)     2%      release7
+full load, sign-off           0.481 mV (0.040%)   0.510 mV (0.043%)   1.6%    release8
+1.25 times full load          2.54 mV (0.24%)     3.08 mV (0.29%)     2%      release8
 ============================  ==================  ==================  ======  ==========
 
-The worst drop at 1.25 times full load lies near (1636, 1913) µm on VSS. The maps
+The worst drop at 1.25 times full load lies near (1275, 1588) µm on VSS. The maps
 are kept with the run records.
 
 6.2 Power
@@ -386,23 +386,23 @@ corner.
 ==============  ==========  ============  ==========  ============  ======  ==========
 Workload        Slow        Of full load  Typical     Of full load  Limit   Run
 ==============  ==========  ============  ==========  ============  ======  ==========
-full load       2,929 µW    100%          3,558 µW    100%          none    release7
-partial load    1,891 µW    64.5%         2,279 µW    64.0%         40%     release7
-idle            1,399 µW    47.7%         1,673 µW    47.0%         15%     release7
+full load       2,843 µW    100%          3,455 µW    100%          none    release8
+partial load    1,816 µW    63.9%         2,191 µW    63.4%         40%     release8
+idle            1,338 µW    47.1%         1,600 µW    46.3%         15%     release8
 ==============  ==========  ============  ==========  ============  ======  ==========
 
-Both ratios miss their limits. Of the 1,399 µW in idle, the always-open
-branch behind ``u_cg_free`` draws 676 µW, the ungated ``core_clk`` network
-131 µW and the delay cells of the balance 124 µW. The part that the clock
+Both ratios miss their limits. Of the 1,338 µW in idle, the always-open
+branch behind ``u_cg_free`` draws 602 µW, the ungated ``core_clk`` network
+133 µW and the delay cells of the balance 142 µW. The part that the clock
 plan runs in every idle cycle whatever the layout (the ``core_clk`` root
 and trunk, the level 1 gates and their enable flip-flops, the ``ts_clk``
 and ``jtag_tck`` roots, the phase counter, the ``tx_clk`` divider and all
-leakage) is 344 µW, 11.7% of full load (``make power-floor``). The figures rest on the
+leakage) is 341 µW, 12.0% of full load (``make power-floor``). The figures rest on the
 testbench's workloads and on the flow's extraction, read at the slow
 corner with its capacitance scaled by 1.12 as sign-off reads it (up to
 release 1.1 it was read unscaled there). No SRAM enable was high in
 109,671 idle cycles, and 99.5% of the flops (5,525 of 5,552) stand behind
-clock gates (run ``release7``).
+clock gates (run ``release8``).
 
 The power of the whole chip at the slow corner is split below. The macro
 figures rest on the kit's SRAM model and Liberty and are estimates.
@@ -410,15 +410,15 @@ figures rest on the kit's SRAM model and Liberty and are estimates.
 =====================  ===========  ===========  ===========  ==========
 Part                   Full         Partial      Idle         Run
 =====================  ===========  ===========  ===========  ==========
-standard cells         2,929 µW     1,891 µW     1,399 µW     release7
-macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release7
-pads                   8,518 µW     7,857 µW     7,572 µW     release7
-whole chip             11,487 µW    9,776 µW     8,996 µW     release7
+standard cells         2,843 µW     1,816 µW     1,338 µW     release8
+macros (estimate)      39.2 µW      28.8 µW      25.1 µW      release8
+pads                   8,518 µW     7,857 µW     7,573 µW     release8
+whole chip             11,401 µW    9,702 µW     8,936 µW     release8
 =====================  ===========  ===========  ===========  ==========
 
-At the typical corner the whole chip drew 14,188 µW at full load and
-11,105 µW in idle (run ``release7``). The sign-off of run ``release7`` gives
-one power figure, 14.12 mW, read at the typical corner on its own workload.
+At the typical corner the whole chip drew 14,086 µW at full load and
+11,033 µW in idle (run ``release8``). The sign-off of run ``release8`` gives
+one power figure, 14.02 mW, read at the typical corner on its own workload.
 The pads' share fell from run ``release1`` (16,074 µW at full load, slow)
 with the routed layout; the cause was not looked into.
 
@@ -430,26 +430,26 @@ an abstract LEF, the extracted SPEF and the SDC beside it, and ``make
 views`` writes Liberty timing models at the slow, typical and fast corners.
 The slow and fast models are written from the extraction with its
 capacitance scaled as sign-off scales it. Views made from the layout of run
-``release7`` come from a layout that is not signed off.
+``release8`` come from a layout that is not signed off.
 
 8 Open items
 ============
 
-The sign-off of run ``release7`` did not pass: it ended open on one row.
+The sign-off of run ``release8`` did not pass: it ended open on one row.
 Every miss is listed below with its figure, and each has its row among the
 open items.
 
 +----------------------------+--------------------------------------------------+----------------------------------+
-| Item                       | Figure (run ``release7``)                        | Limit or state                   |
+| Item                       | Figure (run ``release8``)                        | Limit or state                   |
 +============================+==================================================+==================================+
 | ``otsego_chip:routing:``   | the 44 port pins on the bond pads' TopMetal2 are | a fault of the check on signoff  |
 | ``top_layer``              | counted as nets above Metal5. No signal wire     | 1.6d, tried again with the same  |
 |                            | lies above Metal5 (runs ``flow5``, ``release1``, | result                           |
 |                            | ``release2``, ``flow12``, ``release3``,          |                                  |
-|                            | ``release4``, ``release5``, ``release6`` and     |                                  |
-|                            | ``release7``)                                    |                                  |
+|                            | ``release4``, ``release5``, ``release6``,        |                                  |
+|                            | ``release7`` and ``release8``)                   |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
-| ``power_ratios``           | idle 47.7%, partial 64.5% of full-load           | 15% and 40%                      |
+| ``power_ratios``           | idle 47.1%, partial 63.9% of full-load           | 15% and 40%                      |
 |                            | standard-cell power at the slow corner           |                                  |
 +----------------------------+--------------------------------------------------+----------------------------------+
 

@@ -114,6 +114,12 @@ release7       shift hold    +0.056    0.000     +0.050    --        0      711,
 release7       sign-off      +0.056    --        +0.050    --        0      711,769
 repeat-rel7    shift hold    +0.056    --        +0.050    --        0      711,769
 latency-rtl    RTL sim       --        --        --        --        --     --
+release8       cts           -0.201    -0.201    +0.035    --        --     682,142
+release8       global route  -0.633    -13.57    -0.161    0         --     686,877
+release8       routed        -0.829    -6.218    -0.008    --        0      694,797
+release8       ECO           -0.439    -1.999    +0.003    --        0      710,809
+release8       shift hold    +0.293    0.000     +0.045    --        0      711,561
+release8       sign-off      +0.293    --        +0.045    --        0      711,561
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -142,8 +148,9 @@ order-check, repeat-release5 and retry-routing-2) with
 (which also covers pdn-trial) with ``release6-power.rst``, the power table
 of release 1.5, ``release7.rst`` (which also covers window-trial,
 release7-bench and repeat-rel7) with ``release7-power.rst``, the power
-table of release 1.6, and ``latency-rtl.rst``, a simulation of the RTL that
-reached no layout stage.
+table of release 1.6, ``latency-rtl.rst``, a simulation of the RTL that
+reached no layout stage, and ``release8.rst`` with ``release8-power.rst``,
+the power table of release 1.7.
 
 ``pdn-trial`` was ``make gds`` of release 1.4's RTL with the first form of
 the supply pad stubs, and a sign-off of its grid, routing, power, IR, DRC
@@ -176,7 +183,7 @@ at global route before repair against -1.55 ns in ``flow5``. It was stopped
 there. Only the ts_rx change was kept.
 
 ``signoff.csv`` is written by ``signoff run signoff/otsego_chip.toml --record``
-and holds the main figures of the last run recorded, ``release7``.
+and holds the main figures of the last run recorded, ``release8``.
 
 From ``flow9`` on, the flow reads parasitics as sign-off does (kit vias,
 capacitance scaled 1.12 slow and 0.88 fast), so its WNS figures are not
