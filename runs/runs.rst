@@ -120,6 +120,9 @@ release8       routed        -0.829    -6.218    -0.008    --        0      694,
 release8       ECO           -0.439    -1.999    +0.003    --        0      710,809
 release8       shift hold    +0.293    0.000     +0.045    --        0      711,561
 release8       sign-off      +0.293    --        +0.045    --        0      711,561
+lock-window    RTL sim       --        --        --        --        --     --
+repeat-rel8    shift hold    +0.293    0.000     +0.045    --        0      711,561
+repeat-rel8    sign-off      +0.293    --        +0.045    --        0      711,561
 =============  ============  ========  ========  ========  ========  =====  ===========
 
 Before the ECO stage, the routed figures of ``flow-np16`` were read without
@@ -149,8 +152,9 @@ order-check, repeat-release5 and retry-routing-2) with
 of release 1.5, ``release7.rst`` (which also covers window-trial,
 release7-bench and repeat-rel7) with ``release7-power.rst``, the power
 table of release 1.6, ``latency-rtl.rst``, a simulation of the RTL that
-reached no layout stage, and ``release8.rst`` with ``release8-power.rst``,
-the power table of release 1.7.
+reached no layout stage, ``release8.rst`` with ``release8-power.rst``,
+the power table of release 1.7, and ``lock-window.rst`` (which also covers
+repeat-rel8), a testbench episode on the RTL and a repeat of release 1.7.
 
 ``pdn-trial`` was ``make gds`` of release 1.4's RTL with the first form of
 the supply pad stubs, and a sign-off of its grid, routing, power, IR, DRC

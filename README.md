@@ -70,8 +70,8 @@ there:
 - sign-off routing, a `tool:` row: `signoff` counts the 44 port pins, which
   lie on the bond pads' TopMetal2, as nets above the Metal5 routing limit.
   Run again on signoff 1.6d in runs `flow12`, `release3`, `release4`,
-  `retry-routing-2`, `release5`, `release6`, `release7` and `release8`
-  with the same result; the figures `wire_length_TopMetal1_um` and
+  `retry-routing-2`, `release5`, `release6`, `release7`, `release8` and
+  `repeat-rel8` with the same result; the figures `wire_length_TopMetal1_um` and
   `wire_length_TopMetal2_um`, both 0, and the routing-layer setting that
   `flow/check_floorplan.tcl` holds stand in for it.
 - the project's power ratios of the table, after four attempts (listed in
@@ -110,7 +110,9 @@ The flow writes the same databases from any checkout at a fixed thread
 count: run `repeat-rel7`, a clean clone of 27765e9 at a longer path,
 wrote `release7`'s netlist, databases, final DEF and netlist byte for byte
 (`runs/release7.rst`, section 6), and `release8` was itself built from a
-clean clone with an empty `build/`. The project's clock check judges
+clean clone with an empty `build/`. Run `repeat-rel8`, a clean clone of
+release 1.7 built on another machine, gave `release8`'s stage reports and
+the same 15 sign-off figures (`runs/lock-window.rst`). The project's clock check judges
 clock-pin slew in every mode at the typical corner and reports it at the
 other corners, and stops at its first failing mode and corner.
 
